@@ -135,20 +135,20 @@ The staged registers read back their staged value. A transmit uses the
 committed settings as they stand at its first fire. A ``GATE_BLOCKS`` value
 of 0 or above 32 is committed as 32.
 
-===  ==================  ==============================================
-Bit  ``STATUS`` field    Set when
-===  ==================  ==============================================
-0    ``overrun``         a transmit was dropped for lack of a free half
-1    ``deskew_timeout``  a firing did not align in time
-2    ``loss``            a group lost a word or hit its high-water mark
-                         during a firing
-3    ``lane_reset``      a lane reset ended a firing
-4    ``fire_open``       a fire came while a firing was open
-5    ``early_close``     a transmit closed before its last firing
-6    ``empty``           a transmit closed with no firing summed
-7    ``fire_close``      a fire strobe came within 16 cycles of the last
-11:8 ``overflow``        lane k lost a word outside a firing (bit 8+k)
-===  ==================  ==============================================
+=====  ==================  ==============================================
+Bit    ``STATUS`` field    Set when
+=====  ==================  ==============================================
+0      ``overrun``         a transmit was dropped for lack of a free half
+1      ``deskew_timeout``  a firing did not align in time
+2      ``loss``            a group lost a word or hit its high-water mark
+                           during a firing
+3      ``lane_reset``      a lane reset ended a firing
+4      ``fire_open``       a fire came while a firing was open
+5      ``early_close``     a transmit closed before its last firing
+6      ``empty``           a transmit closed with no firing summed
+7      ``fire_close``      a fire strobe came within 16 cycles of the last
+11:8   ``overflow``        lane k lost a word outside a firing (bit 8+k)
+=====  ==================  ==============================================
 
 Frame port
 ----------

@@ -431,3 +431,298 @@ gate word of a transmit at the lane pins to its last output word, for a full
 1,024-sample gate with every channel kept (transmit 0). The swap follows the
 last gate word by a few cycles, so this count is slightly above the
 specified one. The limit is the 5,000-cycle pulse period.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized from its standard-cell area at 52% utilization, where
+utilization is the standard-cell area (no fill or decap) over the core area
+less the SRAM footprints. Until the first synthesis gives the area, 355,000 um2
+of placed cells is assumed, and the figures below are estimates. The core
+height is set by the SRAM column, and the width follows from the area.
+
+=====================  =================  ====================================
+Quantity               Value              Derivation
+=====================  =================  ====================================
+standard-cell area     355,000 um2        planning estimate
+free core area         682,692 um2        355,000 / 0.52
+SRAM footprints        1,056,669 um2      4 x 685.49 x 385.37
+core area needed       1,739,361 um2      sum of the two rows above
+SRAM column height     1,721.48 um        4 x 385.37 + 2 x 80 + 20
+core height            1,723.68 um        456 rows of 3.78 um
+core width             1,009.44 um        1,739,361 / 1,723.68, rounded up to
+                                          2,103 sites of 0.48 um
+logic column width     323.95 um          1,009.44 - 685.49
+utilization            51.96%             355,000 / (1,009.44 x 1,723.68
+                                          - 1,056,669)
+partition outline      1,019.04 x         core with a 4.8 um margin on each
+                       1,733.28 um        side
+=====================  =================  ====================================
+
+The 4.8 um margin (ten sites) is the flow's core margin. The partition has no
+power ring, and the margin only keeps the edge pins clear of the rows. When
+synthesis gives the real area A, only the width changes. It becomes (A / 0.52 +
+1,056,669) / 1,723.68 rounded up to a whole site. Each further 10,000 um2 of
+cells widens the logic column by 11.2 um.
+
+SRAM column
+~~~~~~~~~~~
+
+The four SRAMs form one column against the west edge of the core (x = 0 to
+685.49 um). They are not rotated, because all their signal pins lie on one long
+edge, and each pair turns that edge towards a shared pin band. The band holds
+the pair's accumulators, with the read data registers next to the pins. Any
+placement halo on a pin edge must leave most of the 80 um free, since the band
+is where those cells go.
+
+======  =========================  =========  ==============================
+Item    Contents                   Height     y in the core (um)
+======  =========================  =========  ==============================
+SRAM0   mirrored (MX), pins up     385.37     0 to 385.37
+band A  accumulators 0 and 1       80         385.37 to 465.37
+SRAM1   R0, pins down              385.37     465.37 to 850.74
+gap     no pins on either side     20         850.74 to 870.74
+SRAM2   mirrored (MX), pins up     385.37     870.74 to 1,256.11
+band B  accumulators 2 and 3       80         1,256.11 to 1,336.11
+SRAM3   R0, pins down              385.37     1,336.11 to 1,721.48
+spare   rounding to whole rows     2.20       1,721.48 to 1,723.68
+======  =========================  =========  ==============================
+
+Logic column
+~~~~~~~~~~~~
+
+The logic column is the east 323.95 um of the core over its full height. From
+the south it holds the lane input registers, the lane buffer with its Gray
+buses and the gate reader, then the predictor and Rice coder at mid height, and
+the packer, framer and the port registers to the top at the north end. The
+SRAMs block Metal1 to Metal4, and the signals that cross the partition run in
+this column.
+
+The pins stay within the column's span, because a pin over the SRAM column
+could reach the logic only on Metal5, which carries the grid there. The south
+edge has the 52 lane pins (``lane_clk``, ``lane_rst_n``, ``lane_word``,
+``lane_mark``, ``lane_valid``). The north edge has about 200 pins (``ctl_*``,
+``sts_*``, ``grp_*``, ``core_clk``, ``core_rst_n``, scan and test). At about
+1 um a pin they take under 200 um of the 324 um.
+
+Block outline
+~~~~~~~~~~~~~
+
+The four partitions are placed in a row along the south edge, all in the same
+orientation, and the top strip runs along the north edge.
+
+============================  ============  ==================================
+Quantity                      Value         Derivation
+============================  ============  ==================================
+partition row                 4,076.16 um   4 x 1,019.04
+channels between partitions   3 x 40 um     the most allowed, with no cells
+                                            in them
+west and east margins         2 x 40 um     as the south margin
+die width                     4,276.16 um   4,076.16 + 120 + 80
+die height                    2,103.28 um   40 + 1,733.28 + 330
+aspect ratio                  2.03          4,276.16 / 2,103.28
+============================  ============  ==================================
+
+The partitions span y = 40 to 1,773.28 um. Lane k's block pins lie directly
+below the logic column of ``u_group<k>``.
+
+==========  ======================  =======================
+Instance    Outline x (um)          Logic column x (um)
+==========  ======================  =======================
+u_group0    40.00 to 1,059.04       730.29 to 1,054.24
+u_group1    1,099.04 to 2,118.08    1,789.33 to 2,113.28
+u_group2    2,158.08 to 3,177.12    2,848.37 to 3,172.32
+u_group3    3,217.12 to 4,236.16    3,907.41 to 4,231.36
+==========  ======================  =======================
+
+Top strip
+~~~~~~~~~
+
+The strip is the 330 um between the partition row and the north edge. Its
+height is set by the FIFO SRAMs (219.77 um) and the band under their pins, not
+by the top's logic. The top's 10,000 cells, at the partitions' 20.9 um2 a cell,
+come to about 209,000 um2 (an estimate), which is under a fifth of the strip's
+area outside the two SRAMs.
+
+The two FIFO SRAMs are placed R0, pins facing south, on either side of the die
+centre (x = 2,138.08 um) with an 80 um gap between them. They span x = 1,412.59
+to 2,098.08 um and 2,178.08 to 2,863.57 um, and their north edges sit at the
+same 4.8 um core margin as the partitions' (y = 1,878.71 to 2,098.48 um). The
+strip then contains:
+
+* the gap, with the ``core_clk`` pin and the clock root, the 67 frame pins, and
+  the frame output register slice next to them;
+* the 105.43 um band under the SRAMs, with the merger's input buffers, the FIFO
+  write and read control, the header and CRC logic, and the deskew controller
+  and transmit sequencer at about x = 2,480.8 um;
+* the west end, with the register file and the registers of the fire and
+  register ports, next to their pins;
+* the east end, which holds only repeaters for the routes to ``u_group3``.
+
+The deskew controller's release flop drives all four partitions. It is placed
+at the midpoint of the outer partitions' pin groups, (892.27 + 4,069.39) / 2 =
+2,480.8 um, and the centres of the outer pin groups are 1,588.6 um away on
+either side. The transmit sequencer sits beside it for the same reason, and its
+fire inputs reach it from the west pins in a full cycle. The 68 pins in the gap
+take about 68 um of its 80 um at about 1 um a pin.
+
+Clocking and timing budgets
+---------------------------
+
+Core clock
+~~~~~~~~~~
+
+The flops and SRAM clock pins of the block must be reached within 5.1 ns of the
+``core_clk`` pin, and all of them within 0.7 ns of one another. The delay adds
+across the levels. The top's tree takes the clock from the block pin to the
+four partition ``core_clk`` pins, and each partition's tree goes on to its
+sinks. The partition is one abstract placed four times, and its latency L and
+skew S are the same in all copies. The top's tree must then bring the four
+partition pins within 0.7 - S ns of one another, and no later than 5.1 - L ns.
+It delays the top's flops and FIFO SRAM pins to the mean arrival of the
+partitions' sinks, with the FIFO SRAM pins a little ahead (see SRAM clock
+pins). You take L and S from the partition's first clock-tree run, and the
+top's share follows from them.
+
+The partitions' clock pins sit on their north edges at the middle of their
+logic columns, at x = 892.27 + 1,059.04k um. From the block pin the top's tree
+runs down the gap between the FIFO SRAMs and east along the band to
+x = 2,480.8 um, and an H-tree from there reaches all four pins over equal
+lengths of wire. That is about 2.3 mm from the block pin to each partition pin
+(343 um along the band, 330 um down the strip and 1,589 um in the H-tree).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The trace SRAMs' read data is registered in the pin band. At the slow corner
+the read takes up to 7.71 ns, which leaves 10 - 7.71 - 0.3 = 1.99 ns for the
+wire, the capturing flop's setup and on-chip variation. The input hold time at
+the SRAM pins is long, and it is worst at the slow corner. It reaches 1.2 ns on
+the data pins, and 1.38 ns on the address pins at the slowest clock slew of the
+Liberty table (about 1.0 ns at a 0.2 ns slew). At the fast corner the figures
+are 0.46 ns and 0.64 ns. A flop's clock-to-output is only 0.2 to 0.3 ns. An
+SRAM clocked together with its flops would need about 1 ns of hold delay on
+each of its 56 switching input pins, 224 in a partition.
+
+The SRAM clock pins are therefore tapped earlier than the flops around them. An
+early tap of d ns adds d to the margin of the read path and takes d off the
+hold delay needed at the inputs. The SRAM clock pins count as sinks in the
+0.7 ns skew. The tap can use whatever the flops leave of that window, and hold
+buffers make up the rest. The cost falls on the paths into the SRAM. The
+accumulate path (registered read data, two 16-bit saturating adds, write port)
+keeps 10 - 0.3 - 0.97 - d ns less a clock-to-output, where 0.97 ns is the
+largest setup time at the SRAM inputs, and that is ample for one 16-bit add in
+each half of the word. The FIFO SRAMs in the top read in 6.86 ns at the slow
+corner and are tapped the same way.
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane tree starts at the partition's ``lane_clk`` pin on the south edge,
+and the whole lane domain lies at the south end of the logic column. The limit
+is 2.7 ns from the pin with 0.5 ns of skew, but two other constraints bind
+first.
+
+The lane inputs can change as early as 1.0 ns after ``lane_clk`` at the pin. To
+meet hold without delay cells, the clock must reach the input registers before
+then, less the flop's hold time and the 0.05 ns hold uncertainty, which is
+about 0.9 ns from the pin. Setup there has 20 - 9.0 - 0.6 = 10.4 ns, so delay
+cells on the 50 inputs would cost only area.
+
+The lane buffer entries sit behind clock gates, and a gate that drives its
+entry's 50 flops adds about 0.9 ns. With the input registers at about 0.9 ns
+and a skew of 0.5 ns, the gated flops must arrive within 1.4 ns of the pin, so
+the gates must take their clock within about 0.5 ns, right after the clock mux.
+The first clock-tree run measures this. If it misses, the tree is built deeper
+and the lane inputs get hold delay instead.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The core-side ports of the partition are registered inside it, and a path
+between the top and a partition is split at the partition pin, 60% of the
+period (6.0 ns) outside and 40% (4.0 ns) inside. The partition's constraints
+put 6.0 ns of input and output delay on its core ports. Inside, the 4.0 ns less
+the 0.3 ns uncertainty covers only the wire between the pin and its port
+register at the north end of the logic column. The top's 6.0 ns covers the
+top's register, the route along the strip and the skew between the two
+registers. The longest of these routes run from the deskew controller and the
+transmit sequencer to ``u_group0`` and ``u_group3``, about 1.59 mm along the
+strip plus the band. The project's flat timing script checks them across the
+levels.
+
+The lane ports keep the block's budget (see the integration notes, Port
+budgets), because the 40 um between the block pins and the partition pins adds
+almost nothing.
+
+Frame port
+~~~~~~~~~~
+
+``frame_ready`` has 4.2 ns from the pin to the load enable of the output slice
+(see Frame output). The slice has 66 flops (``frame_data``, ``frame_valid``,
+``frame_last``), and with the kit's fanout limit of 8 the port buffer drives 2
+buffers, which drive 9, which drive the 66 loads. The slice sits in the gap
+between the FIFO SRAMs, next to the frame pins. Its outputs have the same
+4.2 ns to the pins under their 5.5 ns output delay.
+
+Gray pointer buses
+~~~~~~~~~~~~~~~~~~
+
+Each lane buffer passes two 5-bit Gray pointers between its clocks, the write
+pointer into ``core_clk`` and the read pointer into ``lane_clk``. The four
+partitions have 8 such buses with 40 bits in all. On each bus, at the slow and
+at the fast corner:
+
+* each bit reaches its first synchronizer stage at most 8.0 ns after its source
+  flop's clock;
+* the arrivals of the bits spread by at most 2.0 ns.
+
+The 8.0 ns bound keeps a pointer change within one core period, less the 0.3 ns
+uncertainty and the stage's setup, which the counts of the deskew loop (see
+Deskew range) assume. A Gray pointer is sampled correctly only while at most
+one of its changes is in flight. Because the read pointer can change in each
+core cycle, the spread must stay well below 10 ns, and the 2.0 ns bound keeps a
+factor of five in hand. The paths are constrained with a maximum delay of
+8.0 ns without clock latency, and the project's Gray-bus report measures both
+bounds on the routed layout. The source flops and the first stages sit together
+in the lane buffer at the south end of the logic column, which keeps the routes
+short.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% static drop per rail is shared between the levels, because a cell in a
+partition sees the top's drop to the partition's TopMetal1 pins and then the
+drop inside the partition. Each level gets 1.5%, which is 18 mV of the 1.2 V
+supply. The partition's grid has Metal5 and TopMetal1 straps, with a Metal5
+macro grid over the SRAMs' Metal4 supply pins. The top joins the partitions'
+TopMetal1 pins from TopMetal2, and has a Metal5 macro grid of its own over the
+FIFO SRAMs.
+
+Scan
+~~~~
+
+The block has 14 scan chains, shifted by ``scan_clk`` at 20 MHz with
+``test_mode`` and ``scan_en`` high. Each partition has three, two on its core
+tree and one on its lane tree, on ``scan_in[3k+2:3k]`` and
+``scan_out[3k+2:3k]`` of group k. The top has two, on ``scan_in[13:12]`` and
+``scan_out[13:12]``, which makes 4 x 3 + 2 = 14. The lane domain has about 870
+flops (50 input registers, 16 x 50 storage bits, the pointers and the
+synchronizers). It fills one chain, and the larger core domain is split over
+two.
+
+In shift mode both trees of a partition carry ``scan_clk`` through their own
+clock muxes. The two muxes sit at opposite ends of the partition and the trees
+differ in depth, so their insertion differs by far more than a flop's
+clock-to-output. Where a chain passes from one tree to the other, a lockup
+latch that is open while ``scan_clk`` is low is put between them, which gives
+half a scan period (25 ns) of hold margin. With the chains assigned by tree,
+this happens only where the stitching must join two trees.
+
+No chain ends on a synchronizer's first stage. That stage must drive only the
+second stage, so that a metastable value has the whole cycle to resolve, and a
+chain end there would add the load and path of a scan output. The sign-off
+crossing check rejects it.

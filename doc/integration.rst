@@ -1,0 +1,257 @@
+FMC block integration notes
+===========================
+
+``fmc_top`` is a hard block for the flaw-detector SoC in IHP SG13G2. It takes
+four deserializer lanes on its south edge, averages and compresses the 16
+receive channels, and sends framed 64-bit words to the host bridge on its north
+edge. The pulse sequencer and the register master connect on the west edge.
+Inside, four copies of the partition ``fmc_group`` sit in a row along the south
+edge, and a strip along the north edge holds the merger, the frame FIFO and the
+control. The outline and the pin positions are derived in the specification
+(Floorplan), and the LEF is binding.
+
+The block runs ``core_clk`` at 100 MHz. It is timed at the slow corner (1.08 V,
+125 C) with 5% on-chip variation, and for hold at the fast corner as well.
+
+Hand-off views
+--------------
+
+The views below are built by make from a clean checkout. The flow does not yet
+reach all of them, and until every level has signed off they are preliminary.
+The table of targets and results says what is met.
+
+================  ==================  ========================================
+View              Levels              Contents
+================  ==================  ========================================
+GDS               fmc_top, fmc_group  final layout, the block with its
+                                      partitions
+LEF               fmc_top, fmc_group  outline, pins and obstructions
+Liberty           fmc_top, fmc_group  one file for each corner, slow and fast
+netlist           fmc_top, fmc_group  Verilog after scan insertion
+SPEF              fmc_top, fmc_group  slow corner with maximum RC, fast
+                                      corner with minimum RC
+SDC               fmc_top, fmc_group  ``func`` and ``shift`` modes
+Gray-bus report   fmc_group           the 8 pointer buses at both corners
+timing summary    fmc_top, fmc_group  slack for each mode and corner, clock
+                                      insertion and skew
+================  ==================  ========================================
+
+The fast corner takes the standard cells at 1.32 V and -40 C and the SRAMs at
+1.32 V and -55 C, the nearest view that the PDK provides for them.
+
+Pins
+----
+
+==========  ===============================================================
+Edge        Ports
+==========  ===============================================================
+south       for lane k, under ``u_group<k>``: ``lane_clk<k>``,
+            ``lane_rst_n<k>``, ``lane_word<k>[47:0]``, ``lane_mark<k>``,
+            ``lane_valid<k>``, ``scan_in[3k+2:3k]``, ``scan_out[3k+2:3k]``
+west        ``fire_strobe``, ``fire_tx``, ``fire_avg``, ``reg_*``,
+            ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+            ``scan_in[13:12]``, ``scan_out[13:12]``
+north       ``core_clk`` at the centre, and ``frame_data``, ``frame_valid``,
+            ``frame_last``, ``frame_ready`` beside it
+==========  ===============================================================
+
+The block uses every layer from Metal1 to TopMetal2, so no SoC wiring can run
+over it.
+
+Clocks
+------
+
+=================  ===================  ======================================
+Clock              Pin                  Source
+=================  ===================  ======================================
+``core_clk``       north edge, centre   SoC clock, 100 MHz, asynchronous to
+                                        every lane clock
+``lane_clk<k>``    south edge, lane k   deserializer of lane k, 50 MHz
+                                        +/- 200 ppm, asynchronous to
+                                        ``core_clk`` and to the other lanes
+``scan_clk``       west edge            tester, 20 MHz, shift mode only
+=================  ===================  ======================================
+
+Inside the block, ``core_clk`` reaches every flop and SRAM clock pin within
+5.1 ns and within 0.7 ns of one another, and each lane clock reaches its sinks
+within 2.7 ns of the partition pin with 0.5 ns of skew. The derivations are in
+the specification (Clocking and timing budgets). The block is constrained with
+0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
+0.05 ns of hold uncertainty.
+
+The core port budgets count from the mean arrival of ``core_clk`` at the
+block's port registers, which the timing summary gives. Clock the registers at
+the other end of the fire, register and frame paths at that arrival. The lane
+budgets count from ``lane_clk<k>`` at the block pin, as the deserializer
+launches the data.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. You can release them at
+any time, because every domain synchronizes the release inside the block.
+
+=================  ===========================  ===========================
+Reset              Minimum length               Effect
+=================  ===========================  ===========================
+``core_rst_n``     16 ``core_clk`` cycles,      clears the top and every
+                   with every ``lane_clk``      partition's core side, and
+                   running                      loses any open transmit
+``lane_rst_n<k>``  16 ``lane_clk<k>`` cycles,   clears lane k's registers
+                   with ``core_clk`` running    and buffer, and abandons an
+                                                open firing
+=================  ===========================  ===========================
+
+The resets can be asserted alone or together. No port accepts a transfer while
+the logic behind it is in reset. Lane words, fires and register requests are
+ignored then, and a register request that gets no ``reg_ack`` two cycles later
+was ignored and can be sent again. After ``core_rst_n``, read ``ID`` until it
+is acknowledged before you write the settings. After a lane reset, lane k drops
+words until its buffer has restarted, a few cycles of each clock after the
+release, so release it well before the next fire. In shift mode ``test_mode``
+holds every internal reset inactive.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 14 14 18
+
+   * - Ports
+     - Dir
+     - Max delay
+     - Min delay
+     - Inside
+   * - ``lane_word<k>``, ``lane_mark<k>``, ``lane_valid<k>``
+     - in
+     - 9.0 ns
+     - 1.0 ns
+     - 10.4 ns
+   * - ``fire_strobe``, ``fire_tx``, ``fire_avg``
+     - in
+     - 4.0 ns
+     - 0
+     - 5.7 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 5.0 ns
+     - 0
+     - 4.7 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 5.0 ns
+     - 0
+     - 4.7 ns
+   * - ``frame_data``, ``frame_valid``, ``frame_last``
+     - out
+     - 5.5 ns
+     - 0
+     - 4.2 ns
+   * - ``frame_ready``
+     - in
+     - 5.5 ns
+     - 0
+     - 4.2 ns
+
+The delays are outside the block. The inside figure is the period less the
+maximum delay and the setup uncertainty, and for ``frame_ready`` it runs to the
+output slice's load enable. Every input except ``frame_ready`` goes straight
+into a flop, and every output comes straight from one. The block is timed with
+an ``sg13g2_buf_2`` driving each input and 20 fF on each output. Drive the
+inputs at least as strongly and keep the output loads below 20 fF, or take the
+difference out of your side of the budget.
+
+Frame link
+----------
+
+The north-edge link moves a word in every cycle in which ``frame_valid`` and
+``frame_ready`` are both high. ``frame_ready`` drives the load enable of the
+block's output slice directly, so the host bridge can accept a word in every
+cycle and withdraw ready in any cycle. A frame is a header, its payload and a
+CRC-32 trailer marked by ``frame_last``, in the formats of the specification
+(Header and trailer). Frames from the four partitions leave in order of
+completion, so channels interleave. Each header gives the transmit index,
+sequence number, channel and segment, and a gap in the sequence numbers marks a
+dropped transmit.
+
+If the route to the host bridge needs registers, use full valid and ready
+slices that can hold a word while ready is low. A ready that is only delayed by
+a flop loses or repeats words (see the design review, R4).
+
+The block sends at most one word a cycle. With a full gate and every channel
+kept, a transmit drains in at most about 4,550 cycles (see the specification,
+Budgets). While ``frame_ready`` is low the compressors stall. If no half is
+free when the next transmit's first fire comes, that whole transmit is dropped,
+with ``STATUS.overrun``, an increment of ``DROP_COUNT`` and a gap in the
+sequence numbers.
+
+Register port
+-------------
+
+A request is a one-cycle ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata``, and ``reg_ack`` with ``reg_rdata`` follows exactly two cycles
+later. Send one request at a time, because one that arrives while another is
+outstanding is ignored. The register map is in the interface guide (Register
+port).
+
+To start the block, write ``GATE_START``, ``GATE_BLOCKS`` and ``LMS_STEP``,
+write ``SETTINGS_TAG`` to commit them, and then set ``CONTROL.enable``. You can
+change the settings the same way at any time. A transmit uses the settings
+committed at its first fire, and its headers carry their tag.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. The SRAM
+supplies are joined to them inside. The supply pins are the TopMetal2 straps of
+the block's grid. TopMetal2 is the top layer, so your grid joins them in
+TopMetal2, at the pitch and offsets that the LEF gives.
+
+The block's own static IR drop stays within 3% per rail, measured from its
+supply pins (1.5% in the top and 1.5% in the partitions, see the specification,
+Static IR drop). The drop in the SoC grid up to those pins is outside that
+budget and adds to it.
+
+Scan and test
+-------------
+
+===============  ================  ===============================
+Pin              Functional        Scan shift
+===============  ================  ===============================
+``test_mode``    0, static         1
+``scan_en``      0                 1
+``scan_clk``     held or running   20 MHz
+``scan_in``      0                 chain inputs
+===============  ================  ===============================
+
+The 14 chains are listed in the specification (Scan). Only the functional and
+shift modes are timed. Capture with ``test_mode`` high is not a timed mode of
+the block.
+
+What the SoC must guarantee
+---------------------------
+
+* The clocks run within the frequencies above, and each deserializer launches
+  its lane data within the lane budget of its own ``lane_clk<k>``.
+* Each reset is held for its minimum length, with the other clocks running.
+* Fire strobes are at least 16 core cycles apart. A closer strobe is ignored
+  and sets ``STATUS.fire_close``. ``fire_tx`` and ``fire_avg`` are valid with
+  the strobe and keep their values for every firing of a transmit.
+* The pulse period is at least 5,000 core cycles (20 kHz), the period that the
+  block is specified for with every channel kept and a full gate. A period
+  shorter than a transmit's drain drops transmits.
+* The gate ends inside its pulse period, so the gate start plus its length
+  stays below the lane words between fires (2,500 at 20 kHz).
+* Every lane marks the first word of each A-scan, and the marker reaches the
+  lane pins after ``fire_strobe``. The fire takes several core cycles to arm
+  the partitions (pin register, transmit sequencer and partition input
+  register), and a marker that reaches the core side before then is discarded.
+* The four lanes' markers for one firing arrive within 8 lane words (160 ns) of
+  one another. A larger skew can abandon the firing, with ``STATUS.loss`` or
+  ``STATUS.deskew_timeout``.
+* The host bridge takes frames fast enough that a transmit drains within its
+  pulse period.
+* Register requests come one at a time, and settings change only through the
+  ``SETTINGS_TAG`` commit.
+* ``test_mode`` and ``scan_en`` are held at 0 in functional use.
