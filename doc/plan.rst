@@ -149,7 +149,9 @@ A firing is abandoned, and the reader returns to idle, when:
 * the lane buffer is reset, which also raises ``sts_abandon`` and
   ``sts_lane_reset``.
 
-``ctl_release`` in any state other than held is ignored.
+``ctl_release`` in any state other than held is ignored. A firing that is
+abandoned while held discards its marker word, so the next firing aligns on
+the next marker and never on the previous A-scan.
 
 Accumulators and SRAMs
 ----------------------
@@ -405,6 +407,15 @@ seen the flag drop. The core reset sets the same stop flag, so neither side of
 a buffer runs while the other is in reset. No port accepts a transfer while
 the logic behind it is in reset: lane words are dropped, fires and register
 requests are ignored, and no credit or frame word is issued.
+
+A reset ends when its synchronizer releases, at the second rising edge of the
+domain's clock after the reset input rises. A transfer presented before then
+is ignored. The partition takes ``ctl_*`` inputs sampled from the third
+``core_clk`` rising edge after its ``core_rst_n`` rises, and the lane buffer
+takes lane words once the stop handshake has ended. The block takes
+``fire_strobe`` and ``reg_req`` sampled from the third ``core_clk`` rising edge
+after ``core_rst_n`` rises, and the top's synchronizer releases the groups
+early enough that such a fire reaches them out of reset.
 
 ===============  ========================================================
 Reset            Minimum length

@@ -1,0 +1,96 @@
+{
+  "top": "fmc_group",
+  "files": [
+    "rtl/fmc_pkg.sv",
+    "rtl/fmc_sync.sv",
+    "rtl/fmc_reset_sync.sv",
+    "rtl/fmc_clock_gate.sv",
+    "rtl/fmc_clock_mux.sv",
+    "rtl/fmc_sram_1024x32.sv",
+    "rtl/fmc_lane_buffer.sv",
+    "rtl/fmc_gate_reader.sv",
+    "rtl/fmc_accumulator.sv",
+    "rtl/fmc_half_control.sv",
+    "rtl/fmc_sample_reader.sv",
+    "rtl/fmc_predictor.sv",
+    "rtl/fmc_rice_block.sv",
+    "rtl/fmc_rice_coder.sv",
+    "rtl/fmc_packer.sv",
+    "rtl/fmc_framer.sv",
+    "rtl/fmc_stream_buffer.sv",
+    "rtl/fmc_compressor.sv",
+    "rtl/fmc_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fmc_group_tb",
+    "files": [
+      "tb/fmc_group_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/group"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=release",
+      "+test=abandon",
+      "+test=halves",
+      "+test=credits",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fmc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/fmc_group/config.mk",
+    "sdc": [
+      "sdc/fmc_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
