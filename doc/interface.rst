@@ -116,7 +116,7 @@ bytes. Unused addresses read zero and ignore writes, and are acknowledged.
 Address  Name                Access  Contents
 =======  ==================  ======  ====================================
 0x00     ``ID``              RO      0x464D4301
-0x01     ``CONTROL``         RW      bit 0 enable (fires are taken)
+0x01     ``CONTROL``         RW      bit 0 enable (fires are taken); reset 0
 0x02     ``GATE_START``      RW      bits 11:0, staged; reset 0
 0x03     ``GATE_BLOCKS``     RW      bits 5:0, staged; reset 32
 0x04     ``LMS_STEP``        RW      bits 7:0, staged; reset 16

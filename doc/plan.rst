@@ -149,6 +149,8 @@ A firing is abandoned, and the reader returns to idle, when:
 * the lane buffer is reset, which also raises ``sts_abandon`` and
   ``sts_lane_reset``.
 
+A fire that reaches a group whose lane buffer has not finished its reset
+handshake is abandoned at once with ``sts_abandon`` and ``sts_lane_reset``.
 ``ctl_release`` in any state other than held is ignored. A firing that is
 abandoned while held discards its marker word, so the next firing aligns on
 the next marker and never on the previous A-scan.
@@ -167,7 +169,9 @@ sets the trace's saturation flag. Port A reads on even core cycles for the
 accumulators and on odd cycles for the compressor. The read data is registered
 at the SRAM pins, the two 16-bit saturating adds follow, and port B writes the
 sum two cycles after the read. Port B only writes. The two ports never
-address the same half, so they never meet on one word.
+address the same half, so they never meet on one word. Sixteen firings of 12-bit samples stay
+inside 16 bits, so at the block's ports (at most 16 firings a transmit) a sum
+never saturates. A partition driven with more firings saturates as stated.
 
 Release to first write
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +312,9 @@ dropped: ``STATUS.overrun`` is set, the drop counter advances and no fire of
 that transmit reaches the groups. A transmit closes after its fire_avg + 1
 firings, or at a first fire with another index (``STATUS.early_close``).
 With every fire the groups get ``ctl_first``, ``ctl_last`` and, for a first
-fire, the settings and keep masks.
+fire, the settings and keep masks. A transmit that is dropped at a change of
+index leaves the open transmit's half accumulating. That half is closed by the
+next first fire that reaches the groups, with the firings it has summed.
 
 Reciprocity filter
 ~~~~~~~~~~~~~~~~~~

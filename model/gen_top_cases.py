@@ -1,0 +1,1097 @@
+#!/usr/bin/env python3
+# Block testbench vectors
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import fmc_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "top"
+
+# Script operations, as the bench decodes them
+OP_END = 0x00
+OP_WAIT = 0x01
+OP_AT = 0x02
+OP_MARK = 0x03
+OP_TEXT = 0x04
+OP_PRINT = 0x05
+OP_SETUP = 0x06
+OP_WATCHDOG = 0x07
+OP_LANE = 0x10
+OP_FIRE = 0x11
+OP_MEASURE = 0x12
+OP_DRAIN_LIMIT = 0x13
+OP_WRITE = 0x20
+OP_READ = 0x21
+OP_OVERLAP = 0x22
+OP_TRY_WRITE = 0x23
+OP_FRAME_COUNT = 0x24
+OP_READY = 0x30
+OP_CORE_RESET = 0x40
+OP_LANE_RESET = 0x41
+OP_ALL_RESET = 0x42
+OP_JUNK = 0x43
+OP_WAIT_SEQUENCE = 0x50
+OP_WAIT_QUIET = 0x51
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_TOGGLE = 2
+READY_RANDOM = 3
+
+KIND_MANDATORY = 0
+KIND_OPTIONAL = 1
+KIND_CHOICE = 2
+KIND_EMPTY_OPTION = 3
+
+# Registers
+ID = 0x00
+CONTROL = 0x01
+GATE_START = 0x02
+GATE_BLOCKS = 0x03
+LMS_STEP = 0x04
+SETTINGS_TAG = 0x05
+DESKEW_TIMEOUT = 0x06
+STATUS = 0x07
+TX_COUNT = 0x08
+DROP_COUNT = 0x09
+ABANDON_COUNT = 0x0A
+FRAME_COUNT = 0x0B
+ID_VALUE = 0x464D4301
+
+# STATUS bits
+OVERRUN = 1 << 0
+DESKEW = 1 << 1
+LOSS = 1 << 2
+LANE_RESET = 1 << 3
+FIRE_OPEN = 1 << 4
+EARLY_CLOSE = 1 << 5
+EMPTY = 1 << 6
+FIRE_CLOSE = 1 << 7
+
+# Outcome that the scenario leaves open: complete, or abandoned before a write
+EITHER = "either"
+
+# Timing of the scenarios in core cycles
+LEAD_CYCLES = 30
+FIRE_GUARD = 16
+GATE_MARGIN = 20
+HALF_MARGIN = 150
+TRACE_OVERHEAD = 60
+
+COMPLETE = model.COMPLETE
+BEFORE = model.ABANDON_BEFORE_WRITE
+AFTER = model.ABANDON_AFTER_WRITE
+
+
+class ScenarioError(Exception):
+    pass
+
+
+class Firing:
+    def __init__(self, fire_cycle, words, outcome, cause, timing):
+        self.fire_cycle = fire_cycle
+        self.words = words
+        self.outcome = outcome
+        self.cause = cause
+        self.timing = timing
+        self.checked = False
+
+
+class Transmit:
+    def __init__(self, epoch, sequence, tx, programmed, settings, dropped):
+        self.epoch = epoch
+        self.sequence = sequence
+        self.tx = tx
+        self.programmed = programmed
+        self.settings = dict(settings)
+        self.dropped = dropped
+        self.fires = 0
+        self.firings = []
+        self.close_cycle = None
+        self.busy_until = [0, 0, 0, 0]
+        self.scene = None
+        self.may_be_empty = False
+
+
+class Case:
+    """One bench run: its script, lane data and expected frames."""
+
+    def __init__(self, name, seed, lead=LEAD_CYCLES, junk=False):
+        self.name = name
+        self.random = random.Random(seed)
+        self.seed = seed
+        self.lead = lead
+        self.script = [(OP_SETUP << 56) | (int(junk) << 40) | (lead << 32) | (seed & 0xFFFFFFFF)]
+        self.script.append(OP_WATCHDOG << 56)
+        self.scans = []
+        self.bank = []
+        self.expected = []
+        self.choices = 0
+        self.now = 0
+        self.base = 0
+        self.last_strobe = None
+        self.lane_style = "echo"
+        self.bubbles = [0, 0, 0, 0]
+        self.compressor_free = [0, 0, 0, 0]
+        self.transmits = []
+        self.last_started = None
+        self.reset_block(epoch=0)
+
+    # Block state after a core reset
+    def reset_block(self, epoch):
+        self.epoch = epoch
+        self.enable = None
+        self.staged = {"start": 0, "blocks": 32, "step": 16}
+        self.committed = {"start": 0, "blocks": 32, "step": 16, "tag": 0}
+        self.tag = 0
+        self.timeout = 16
+        self.status = 0
+        self.status_unknown = 0
+        self.status_any = 0
+        self.tx_count = 0
+        self.drop_count = 0
+        self.abandon_count = 0
+        self.abandon_unknown = False
+        self.sequence = 0
+        self.open = None
+
+    # Status bits that are certain, and bits that the scenario leaves open
+    def set_status(self, bits):
+        self.status |= bits
+        self.status_unknown &= ~bits
+
+    def maybe_status(self, bits):
+        self.status_unknown |= bits & ~self.status
+
+    # Script words
+    def emit(self, operation, value=0, cycles=0):
+        self.script.append((operation << 56) | value)
+        self.now += cycles
+
+    def text(self, message):
+        print(f"  {self.name}: {message}")
+        data = message.encode("ascii")
+        for i in range(0, len(data), 7):
+            chunk = data[i:i + 7].ljust(7, b"\0")
+            self.emit(OP_TEXT, int.from_bytes(chunk, "big"))
+        self.emit(OP_PRINT)
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT, cycles, cycles)
+
+    def at(self, cycle):
+        if cycle < self.now + 2:
+            raise ScenarioError(f"{self.name}: cycle {cycle} is already past (script at {self.now})")
+        self.emit(OP_AT, cycle)
+        self.now = cycle
+
+    def mark(self, gap=0):
+        """Start a new time origin, gap cycles after every estimate so far."""
+        latest = self.base + self.now
+        for transmit in self.transmits:
+            latest = max(latest, transmit.close_cycle or 0)
+        self.base = latest + gap
+        self.now = 0
+        self.emit(OP_MARK)
+
+    def absolute(self, cycle):
+        return self.base + cycle
+
+    def ready(self, mode, chance=128):
+        self.emit(OP_READY, (chance << 8) | mode)
+
+    # Register port
+    def write(self, address, value):
+        self.emit(OP_WRITE, (address << 40) | (value & 0xFFFFFFFF), 3)
+        self.apply_write(address, value)
+
+    def apply_write(self, address, value):
+        if address == CONTROL:
+            self.enable = bool(value & 1)
+        elif address == GATE_START:
+            self.staged["start"] = value & 0xFFF
+        elif address == GATE_BLOCKS:
+            self.staged["blocks"] = value & 0x3F
+        elif address == LMS_STEP:
+            self.staged["step"] = value & 0xFF
+        elif address == SETTINGS_TAG:
+            self.tag = value & 0xFF
+            blocks = self.staged["blocks"]
+            if blocks == 0 or blocks > model.MAX_BLOCKS:
+                blocks = model.MAX_BLOCKS
+            self.committed = {"start": self.staged["start"], "blocks": blocks,
+                              "step": self.staged["step"], "tag": self.tag}
+        elif address == DESKEW_TIMEOUT:
+            self.timeout = value & 0xFF
+        elif address == STATUS:
+            self.status &= ~value
+            self.status_unknown &= ~value
+            self.status_any &= ~value
+
+    def register_value(self, address):
+        """The value a read returns, and the mask of bits that are known."""
+        values = {
+            ID: ID_VALUE,
+            GATE_START: self.staged["start"],
+            GATE_BLOCKS: self.staged["blocks"],
+            LMS_STEP: self.staged["step"],
+            SETTINGS_TAG: self.tag,
+            DESKEW_TIMEOUT: self.timeout,
+            STATUS: self.status,
+            TX_COUNT: self.tx_count,
+            DROP_COUNT: self.drop_count,
+            ABANDON_COUNT: self.abandon_count,
+        }
+        if address == CONTROL:
+            if self.enable is None:
+                return 0, 0
+            return int(self.enable), 0xFFFFFFFF
+        if address == STATUS:
+            return self.status, 0xFFFFFFFF & ~self.status_unknown & ~self.status_any
+        if address == ABANDON_COUNT and self.abandon_unknown:
+            return 0, 0
+        if address == FRAME_COUNT:
+            raise ScenarioError("use frame_count() for FRAME_COUNT")
+        return values.get(address, 0), 0xFFFFFFFF
+
+    def read(self, address, expect=None, mask=None, any_mask=0):
+        value, known = self.register_value(address)
+        if expect is not None:
+            value = expect
+        if mask is not None:
+            known = mask
+        if address == STATUS and any_mask == 0:
+            any_mask = self.status_any
+        self.emit(OP_READ, (address << 40) | (value & 0xFFFFFFFF), 3)
+        self.script.append(((any_mask & 0xFFFFFFFF) << 32) | (known & 0xFFFFFFFF))
+
+    def overlap(self, address, first, second):
+        self.emit(OP_OVERLAP, (address << 40) | first, 6)
+        self.script.append(second)
+        self.apply_write(address, first)
+
+    def try_write(self, address, value):
+        """A write in the first cycle after a reset: taken or ignored, never half done."""
+        ignored, _ = self.register_value(address)
+        self.apply_write(address, value)
+        taken, _ = self.register_value(address)
+        self.emit(OP_TRY_WRITE, (address << 40) | value, 9)
+        self.script.append((taken << 32) | ignored)
+
+    def frame_count(self):
+        self.emit(OP_FRAME_COUNT, 0, 3)
+
+    def settings(self, start, blocks, step, tag):
+        self.write(GATE_START, start)
+        self.write(GATE_BLOCKS, blocks)
+        self.write(LMS_STEP, step)
+        self.write(SETTINGS_TAG, tag)
+
+    # Lane data
+    def new_scene(self):
+        """Reflectors of one transmit, one list per channel."""
+        scene = []
+        for _ in range(model.CHANNELS):
+            reflectors = [(self.random.uniform(0, 200), self.random.uniform(700, 1400),
+                           self.random.uniform(8, 14), self.random.uniform(0, 2 * math.pi))]
+            for _ in range(self.random.randint(2, 4)):
+                reflectors.append((self.random.uniform(0, 3600), self.random.uniform(60, 900),
+                                   self.random.uniform(6, 30), self.random.uniform(0, 2 * math.pi)))
+            scene.append(reflectors)
+        return scene
+
+    def channel_samples(self, scene, channel, start, length):
+        if self.lane_style == "noise":
+            return [self.random.randint(-2048, 2047) for _ in range(length)]
+        samples = []
+        reflectors = scene[channel]
+        for i in range(start, start + length):
+            value = 0.0
+            for depth, amplitude, width, phase in reflectors:
+                distance = (i - depth) / width
+                if abs(distance) < 4.0:
+                    value += amplitude * math.exp(-distance * distance) * math.sin(2 * math.pi * i / 10.0 + phase)
+            value += self.random.gauss(0.0, 6.0)
+            samples.append(max(-2048, min(2047, int(round(value)))))
+        return samples
+
+    def make_scans(self, scene, start, blocks, identical=False):
+        """Register one firing's four lane scans; returns scan ids and lane words."""
+        length = blocks * model.BLOCK_SAMPLES
+        scans = []
+        words = []
+        lanes = 1 if identical else model.GROUPS
+        for lane in range(lanes):
+            channels = [self.channel_samples(scene, 4 * lane + j, start, length) for j in range(4)]
+            gate = [model.lane_word([channels[j][s] for j in range(4)]) for s in range(length)]
+            scans.append(len(self.scans))
+            self.scans.append((len(self.bank), start, length))
+            self.bank.extend(gate)
+            words.append([0] * start + gate)
+        if identical:
+            scans = scans * model.GROUPS
+            words = words * model.GROUPS
+        return scans, words
+
+    # Timing estimates, in absolute core cycles
+    def firing_timing(self, fire_cycle, skews, start, length):
+        stretch = 1.0
+        if max(self.bubbles) > 0:
+            stretch = 1.15 / (1.0 - max(self.bubbles) / 256.0)
+        marker_early = fire_cycle + self.lead + 3
+        marker_late = marker_early + 2 * max(skews)
+        release = marker_late + 8
+        first_write = max(release, marker_early + 2 * start * stretch) + 8
+        gate_end = marker_late + 2 * (start + length) * stretch + 15
+        return {"marker": marker_early, "first_write": first_write, "end": gate_end}
+
+    def check_firing_end(self, event_cycle, what):
+        """The last firing must be over (or cut as planned) at event_cycle."""
+        transmit = self.last_started
+        if transmit is None or not transmit.firings:
+            return
+        firing = transmit.firings[-1]
+        if firing.checked:
+            return
+        timing = firing.timing
+        outcome = firing.outcome
+        cause = firing.cause
+        if what == "fire" and event_cycle - firing.fire_cycle <= FIRE_GUARD:
+            raise ScenarioError(f"{self.name}: fire at {event_cycle} is within the fire guard")
+        if cause == what and outcome == AFTER:
+            if not timing["first_write"] + GATE_MARGIN <= event_cycle <= timing["end"] - GATE_MARGIN:
+                raise ScenarioError(f"{self.name}: {what} at {event_cycle} does not cut the gate "
+                                    f"{timing['first_write']:.0f}..{timing['end']:.0f} after a write")
+            firing.checked = True
+        elif cause == what and outcome == BEFORE:
+            if event_cycle > timing["marker"] - 5:
+                raise ScenarioError(f"{self.name}: {what} at {event_cycle} comes after the marker")
+            firing.checked = True
+        elif event_cycle < timing["end"] + GATE_MARGIN:
+            raise ScenarioError(f"{self.name}: {what} at {event_cycle} comes before the gate end "
+                                f"{timing['end']:.0f}")
+        else:
+            firing.checked = True
+
+    def halves_free(self, cycle):
+        """Whether every group has a half free at cycle, with the margin it has."""
+        worst = None
+        for group in range(model.GROUPS):
+            busy = [t.busy_until[group] for t in self.transmits
+                    if not t.dropped and t is not self.open and t.epoch == self.epoch]
+            busy = sorted(b for b in busy if b > cycle - 5 * HALF_MARGIN)
+            if len(busy) >= 2:
+                margin = busy[-2] - cycle
+                if worst is None or margin > worst:
+                    worst = margin
+        return worst
+
+    def close_transmit(self, transmit, cycle, early):
+        if transmit.close_cycle is not None:
+            return
+        if early and transmit.fires < transmit.programmed and not transmit.dropped:
+            self.set_status(EARLY_CLOSE)
+        if transmit.dropped:
+            transmit.close_cycle = cycle
+            return
+        if transmit.firings and transmit.firings[-1].outcome == COMPLETE:
+            cycle = max(cycle, transmit.firings[-1].timing["end"])
+        transmit.close_cycle = cycle
+        outcomes = [f.outcome for f in transmit.firings]
+        empty_options = []
+        options = [outcomes]
+        if EITHER in outcomes:
+            options = [[COMPLETE if o == EITHER else o for o in outcomes],
+                       [BEFORE if o == EITHER else o for o in outcomes]]
+        for option in options:
+            empty_options.append(model.transmit_is_empty(
+                model.Transmit(None, [], option, transmit.programmed)))
+        if all(empty_options):
+            self.set_status(EMPTY)
+        elif any(empty_options):
+            self.maybe_status(EMPTY)
+        choice = None
+        if len(options) > 1:
+            choice = self.choices
+            self.choices += 1
+        for number, option in enumerate(options):
+            kind = KIND_MANDATORY if choice is None else KIND_CHOICE
+            if self.add_frames(transmit, option, kind, choice, number) == 0 and choice is not None:
+                transmit.may_be_empty = True
+                self.expected.append({"epoch": transmit.epoch, "sequence": transmit.sequence,
+                                      "channel": 0, "segment": 0, "words": [], "kind": KIND_EMPTY_OPTION,
+                                      "choice": choice, "option": number})
+
+        # Estimate when each group hands the half back
+        settings = transmit.settings
+        length = settings["blocks"] * model.BLOCK_SAMPLES
+        for group in range(model.GROUPS):
+            kept = bin(model.keep_mask(transmit.tx, group)).count("1")
+            if kept == 0 or all(empty_options):
+                transmit.busy_until[group] = cycle
+                continue
+            begin = max(cycle, self.compressor_free[group])
+            finish = begin + kept * (length + TRACE_OVERHEAD)
+            self.compressor_free[group] = finish
+            transmit.busy_until[group] = finish
+
+    def add_frames(self, transmit, outcomes, kind, choice, option):
+        settings = transmit.settings
+        count = 0
+        for group in range(model.GROUPS):
+            record = model.Record(transmit.tx, transmit.sequence, settings["tag"],
+                                  model.keep_mask(transmit.tx, group), settings["start"],
+                                  settings["blocks"], settings["step"])
+            group_transmit = model.Transmit(record, [f.words[group] for f in transmit.firings],
+                                            outcomes, transmit.programmed)
+            for frame in model.transmit_frames(group_transmit):
+                self.expected.append({
+                    "epoch": transmit.epoch,
+                    "sequence": transmit.sequence,
+                    "channel": group * model.LANE_CHANNELS + frame.channel,
+                    "segment": frame.segment,
+                    "words": frame.frame(group),
+                    "kind": kind,
+                    "choice": choice or 0,
+                    "option": option,
+                })
+                count += 1
+        return count
+
+    # Pulse sequencer
+    def fire(self, cycle, tx, avg, outcome=COMPLETE, cause=None, skews=(0, 0, 0, 0), nomark=(),
+             measure=False, expect="auto", identical=False):
+        """Fire at cycle (None: at once); outcome is what becomes of this firing.
+
+        expect is "auto" (the half estimate decides, with margin), "start",
+        "drop" (checked against the estimate) or "stalled" (dropped because
+        the output is stalled, which the estimate does not model).
+        """
+        if cycle is not None:
+            self.at(cycle)
+        absolute = self.absolute(self.now)
+        taken = self.enable is True
+        closing = self.last_strobe is not None and absolute - self.last_strobe <= FIRE_GUARD
+        if closing:
+            taken = False
+            self.set_status(FIRE_CLOSE)
+        self.last_strobe = absolute
+        if min(skews) != 0:
+            raise ScenarioError(f"{self.name}: the earliest lane must have skew 0")
+
+        first = self.open is None or self.open.tx != tx
+        transmit = self.open
+        if taken and first:
+            self.check_firing_end(absolute, "fire")
+            if self.open is not None:
+                self.close_transmit(self.open, absolute, early=True)
+            margin = self.halves_free(absolute)
+            dropped = margin is not None and margin > -HALF_MARGIN
+            if expect == "drop":
+                if margin is None or margin < HALF_MARGIN:
+                    raise ScenarioError(f"{self.name}: transmit at {cycle} may find a free half")
+                dropped = True
+            elif expect == "start":
+                dropped = False
+            elif expect == "stalled":
+                dropped = True
+            elif dropped:
+                raise ScenarioError(f"{self.name}: transmit at {cycle} is too close to a busy half "
+                                    f"({margin} cycles)")
+            transmit = Transmit(self.epoch, self.sequence, tx, avg + 1, self.committed, dropped)
+            transmit.scene = self.new_scene()
+            self.sequence += 1
+            self.transmits.append(transmit)
+            self.open = transmit
+            if dropped:
+                self.set_status(OVERRUN)
+                self.drop_count += 1
+            else:
+                self.tx_count += 1
+                self.last_started = transmit
+        elif taken and not transmit.dropped:
+            self.check_firing_end(absolute, "fire")
+
+        # Lane scans always follow the pulse
+        settings = transmit.settings if transmit is not None else self.committed
+        scene = transmit.scene if transmit is not None else self.new_scene()
+        scans, words = self.make_scans(scene, settings["start"], settings["blocks"], identical)
+        if closing:
+            scans = [0xFFFF] * model.GROUPS
+        for lane in range(model.GROUPS):
+            value = (lane << 48) | (scans[lane] << 32) | (skews[lane] << 24)
+            value |= (int(lane in nomark) << 16) | (self.bubbles[lane] << 8)
+            self.emit(OP_LANE, value)
+        if measure:
+            last_index = settings["start"] + settings["blocks"] * model.BLOCK_SAMPLES - 1
+            self.emit(OP_MEASURE, (transmit.sequence << 32) | last_index)
+        self.emit(OP_FIRE, (tx << 4) | avg, 1)
+
+        if not taken or transmit is None:
+            return None
+        transmit.fires += 1
+        if not transmit.dropped:
+            timing = self.firing_timing(absolute, skews, settings["start"],
+                                        settings["blocks"] * model.BLOCK_SAMPLES)
+            transmit.firings.append(Firing(absolute, words, outcome, cause, timing))
+            cause_bits = {"timeout": DESKEW, "loss": LOSS, "lane_reset": LANE_RESET, "fire": FIRE_OPEN,
+                          "timeout_or_loss": DESKEW | LOSS, "core_reset": 0, None: 0}[cause]
+            if outcome in (BEFORE, AFTER):
+                self.abandon_count += 1
+                if cause == "timeout_or_loss":
+                    self.status_any |= cause_bits
+                    self.maybe_status(cause_bits)
+                else:
+                    self.set_status(cause_bits)
+            elif outcome == EITHER:
+                self.abandon_unknown = True
+                self.maybe_status(cause_bits)
+        if transmit.fires == transmit.programmed:
+            last = transmit.firings[-1] if transmit.firings else None
+            end = last.timing["end"] if last is not None else absolute
+            self.close_transmit(transmit, end, early=False)
+            self.open = None
+        return transmit.sequence
+
+    def wait_sequence(self, sequence, timeout=30000):
+        """Wait for a transmit's frames; one that may send none waits for a quiet output."""
+        for transmit in self.transmits:
+            if transmit.epoch == self.epoch and transmit.sequence == sequence:
+                break
+        else:
+            raise ScenarioError(f"{self.name}: no transmit with sequence {sequence}")
+        if transmit.may_be_empty:
+            self.emit(OP_WAIT_QUIET, 1500)
+        else:
+            self.emit(OP_WAIT_SEQUENCE, (sequence << 32) | timeout)
+        self.base = max(self.base + self.now, max(transmit.busy_until) + 100)
+        self.now = 0
+        self.emit(OP_MARK)
+
+    def wait_quiet(self, cycles):
+        self.emit(OP_WAIT_QUIET, cycles)
+        self.mark(gap=cycles)
+
+    def set_lanes(self, style, bubbles=(0, 0, 0, 0)):
+        self.lane_style = style
+        self.bubbles = list(bubbles)
+
+    # Resets
+    def core_reset(self, cycle, optional=()):
+        """Reset the core alone; sequences in optional may have sent part of their frames."""
+        self.at(cycle)
+        self.check_firing_end(self.absolute(cycle), "core_reset")
+        for entry in self.expected:
+            if entry["epoch"] == self.epoch and entry["sequence"] in optional:
+                entry["kind"] = KIND_OPTIONAL
+        self.emit(OP_CORE_RESET, 0, 2 + 16)
+        self.after_core_reset()
+
+    def after_core_reset(self):
+        for transmit in self.transmits:
+            if transmit.close_cycle is None:
+                transmit.close_cycle = self.absolute(self.now)
+                transmit.dropped = True
+        self.reset_block(self.epoch + 1)
+        self.compressor_free = [0, 0, 0, 0]
+        self.last_strobe = None
+        self.last_started = None
+
+    def lane_reset(self, cycle, lanes):
+        self.at(cycle)
+        self.check_firing_end(self.absolute(cycle), "lane_reset")
+        self.emit(OP_LANE_RESET, lanes, 2 + 34)
+
+    def all_reset(self, cycle=None, optional=(), together=False):
+        if cycle is not None:
+            self.at(cycle)
+            self.check_firing_end(self.absolute(cycle), "core_reset")
+        for entry in self.expected:
+            if entry["epoch"] == self.epoch and entry["sequence"] in optional:
+                entry["kind"] = KIND_OPTIONAL
+        self.emit(OP_ALL_RESET, int(together), 2 + 34)
+        self.after_core_reset()
+
+    def junk(self, cycles):
+        self.emit(OP_JUNK, cycles, cycles)
+
+    def end(self):
+        """End the script; the watchdog allows twice the estimated length."""
+        self.emit(OP_END)
+        self.script[1] = (OP_WATCHDOG << 56) | int(2 * (self.base + self.now) + 20000)
+
+    # Files
+    def write_files(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        frames = []
+        index = [len(self.expected)]
+        for entry in self.expected:
+            offset = len(frames)
+            words = entry["words"]
+            frames.extend(words)
+            index.append((offset << 44) | (len(words) << 37) | (entry["epoch"] << 33)
+                         | (entry["sequence"] << 17) | (entry["channel"] << 13) | (entry["segment"] << 11)
+                         | (entry["kind"] << 9) | (entry["choice"] << 4) | entry["option"])
+        scans = [(offset << 44) | (start << 32) | (length << 20) for offset, start, length in self.scans]
+        limits = {"script.hex": (self.script, 8192), "scans.hex": (scans, 1024),
+                  "bank.hex": (self.bank, 131072), "frames.hex": (frames, 65536),
+                  "index.hex": (index, 4096)}
+        for name, (values, depth) in limits.items():
+            if len(values) > depth:
+                raise ScenarioError(f"{self.name}: {name} has {len(values)} entries, the bench holds {depth}")
+            digits = 12 if name == "bank.hex" else 16
+            lines = [f"{value:0{digits}x}" for value in values] or ["0" * digits]
+            (folder / name).write_text("\n".join(lines) + "\n")
+        mandatory = sum(1 for e in self.expected if e["kind"] == KIND_MANDATORY)
+        print(f"  {self.name}: {len(self.script)} script words, {len(self.bank)} lane words, "
+              f"{len(self.expected)} expected frames ({mandatory} mandatory)")
+
+
+# Runs
+
+def start_case(case, start, blocks, step, tag):
+    case.text("enable and settings")
+    case.write(CONTROL, 1)
+    case.settings(start, blocks, step, tag)
+    case.mark()
+
+
+def finish_case(case):
+    case.wait_quiet(200)
+    case.text("final status and counters")
+    case.read(STATUS)
+    case.read(TX_COUNT)
+    case.read(DROP_COUNT)
+    case.read(ABANDON_COUNT)
+    case.frame_count()
+    case.end()
+
+
+def run_workload():
+    case = Case("workload", seed=101)
+    start_case(case, 0, 32, 16, 0x11)
+    case.emit(OP_DRAIN_LIMIT, 5000)
+    case.text("transmit 0 at the 20 kHz pulse period")
+    sequences = []
+    for n in range(4):
+        sequences.append(case.fire(100 + 5000 * n, 0, 0, measure=True))
+    case.wait_sequence(sequences[-1])
+    finish_case(case)
+    return case
+
+
+def run_skew():
+    case = Case("skew", seed=202)
+    start_case(case, 0, 2, 16, 0x22)
+    case.read(DESKEW_TIMEOUT)
+    case.text("skew up to 8 words, no loss")
+    skews = [(0, 8, 3, 5), (8, 0, 8, 2), (6, 4, 0, 8), (8, 8, 8, 0)]
+    for n, skew in enumerate(skews):
+        sequence = case.fire(100 + 600 * n, 2, 3, skews=skew)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
+
+    case.text("skew of 12 words abandons")
+    case.mark()
+    case.fire(100, 3, 3)
+    case.fire(700, 3, 3, outcome=BEFORE, cause="timeout_or_loss", skews=(12, 0, 0, 0))
+    case.fire(1300, 3, 3, outcome=BEFORE, cause="timeout_or_loss", skews=(0, 12, 12, 12))
+    sequence = case.fire(1900, 3, 3)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
+    case.write(STATUS, DESKEW | LOSS)
+    case.read(STATUS)
+
+    case.text("skew of 9 words, exact or abandoned")
+    case.mark()
+    case.fire(100, 4, 1)
+    sequence = case.fire(700, 4, 1, outcome=EITHER, cause="timeout_or_loss", skews=(0, 9, 0, 0))
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_settings():
+    case = Case("settings", seed=303, lead=20)
+    start_case(case, 1400, 32, 16, 0x31)
+    case.text("gate start 1400 then 0")
+    case.fire(100, 0, 0)
+    case.write(GATE_START, 0)
+    case.write(SETTINGS_TAG, 0x32)
+    sequence = case.fire(5100, 0, 0)
+    case.wait_sequence(sequence)
+
+    case.text("settings written during a transmit")
+    case.settings(100, 8, 40, 0x33)
+    case.mark()
+    case.fire(100, 0, 2)
+    case.settings(600, 8, 200, 0x34)
+    case.fire(1000, 0, 2)
+    case.fire(1900, 0, 2)
+
+    case.text("transmit 12 while transmit 0 compresses")
+    sequence = case.fire(3300, 12, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("no free half, transmit dropped")
+    case.settings(0, 32, 16, 0x35)
+    case.mark()
+    case.fire(100, 0, 0)
+    case.fire(2400, 0, 0)
+    case.fire(4700, 0, 1, expect="drop")
+    case.fire(8000, 0, 1)
+    sequence = case.fire(12000, 1, 0)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_stall():
+    case = Case("stall", seed=404)
+    start_case(case, 0, 32, 16, 0x41)
+    case.text("frame_ready low for 10000 cycles while fires go on")
+    case.fire(100, 0, 0)
+    case.at(1000)
+    case.ready(READY_LOW)
+    case.fire(5100, 0, 0, expect="start")
+    case.fire(10100, 0, 0, expect="stalled")
+    case.at(11000)
+    case.ready(READY_HIGH)
+    sequence = case.fire(17100, 0, 0, expect="start")
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_marker():
+    case = Case("marker", seed=505)
+    start_case(case, 16, 4, 16, 0x51)
+    case.text("fill both halves")
+    case.fire(100, 0, 0)
+    sequence = case.fire(700, 1, 0)
+    case.wait_sequence(sequence)
+
+    case.text("marker lost on the first firing")
+    for n in range(4):
+        lost = n == 0
+        sequence = case.fire(100 + 600 * n, 2, 3, outcome=BEFORE if lost else COMPLETE,
+                             cause="timeout" if lost else None, nomark=(1,) if lost else ())
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
+    case.write(STATUS, DESKEW)
+
+    case.text("marker lost on the last firing")
+    case.mark()
+    for n in range(4):
+        lost = n == 3
+        sequence = case.fire(100 + 600 * n, 3, 3, outcome=BEFORE if lost else COMPLETE,
+                             cause="timeout" if lost else None, nomark=(3,) if lost else ())
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_ready():
+    case = Case("ready", seed=606)
+    case.set_lanes("echo", bubbles=(32, 0, 64, 16))
+    start_case(case, 40, 8, 24, 0x61)
+    patterns = [("toggling every cycle", READY_TOGGLE, 0, 0), ("random, half the cycles", READY_RANDOM, 128, 5),
+                ("random, a quarter of the cycles", READY_RANDOM, 64, 9)]
+    for label, mode, chance, tx in patterns:
+        case.text(f"frame_ready {label}, lane words with gaps")
+        case.ready(mode, chance)
+        case.fire(100, tx, 1)
+        sequence = case.fire(1100, tx, 1)
+        case.wait_sequence(sequence)
+    case.ready(READY_HIGH)
+    finish_case(case)
+    return case
+
+
+def run_contend():
+    case = Case("contend", seed=707)
+    case.set_lanes("noise")
+    start_case(case, 0, 32, 0, 0x71)
+    case.text("identical lanes, four streams at once")
+    sequence = case.fire(100, 0, 0, identical=True)
+    case.wait_sequence(sequence)
+
+    case.text("full regions")
+    case.settings(0, 8, 16, 0x72)
+    case.mark()
+    case.fire(100, 0, 0, identical=True)
+    case.at(400)
+    case.ready(READY_LOW)
+    case.at(1800)
+    case.ready(READY_HIGH)
+    sequence = case.fire(2000, 0, 0, identical=True)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_resets():
+    case = Case("resets", seed=808, junk=True)
+    case.text("all resets together from an unknown state")
+    case.junk(60)
+    case.all_reset()
+    case.try_write(GATE_START, 0x123)
+    case.read(ID)
+    start_case(case, 0, 8, 16, 0x81)
+
+    case.text("core reset alone with frames in flight")
+    sequence = case.fire(100, 0, 0)
+    case.core_reset(1200, optional=(sequence,))
+    case.try_write(GATE_START, 0x2C)
+    case.read(TX_COUNT)
+    case.read(STATUS)
+    start_case(case, 0, 8, 16, 0x82)
+
+    # The core side sees a lane reset end through a synchronizer, so a fire in
+    # the first cycle after it may still be abandoned as a lane reset.
+    case.text("lane 0 reset inside a gate, fire right after")
+    case.fire(100, 0, 2)
+    case.fire(700, 0, 2, outcome=AFTER, cause="lane_reset")
+    case.lane_reset(900, 0b0001)
+    sequence = case.fire(None, 0, 2, outcome=EITHER, cause="lane_reset")
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("lane 1 reset between firings, fire right after")
+    case.write(STATUS, LANE_RESET)
+    case.mark()
+    case.fire(100, 4, 1)
+    case.lane_reset(700, 0b0010)
+    sequence = case.fire(None, 4, 1, outcome=EITHER, cause="lane_reset")
+    case.wait_sequence(sequence)
+    case.write(STATUS, LANE_RESET)
+    case.read(STATUS)
+
+    case.text("lane 2 reset while armed, status read right after")
+    case.mark()
+    case.fire(100, 8, 1, outcome=BEFORE, cause="lane_reset")
+    case.lane_reset(112, 0b0100)
+    case.read(STATUS)
+    sequence = case.fire(700, 8, 1)
+    case.wait_sequence(sequence)
+
+    case.text("lane 3 reset inside the last gate, access right after")
+    case.fire(100, 12, 1)
+    case.fire(700, 12, 1, outcome=AFTER, cause="lane_reset")
+    case.lane_reset(950, 0b1000)
+    case.read(DESKEW_TIMEOUT)
+    sequence = case.fire(1010, 13, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("all resets together inside a gate")
+    case.fire(100, 0, 1)
+    case.fire(700, 0, 1, outcome=AFTER, cause="core_reset")
+    case.all_reset(900)
+    case.try_write(GATE_START, 0x40)
+    case.read(STATUS)
+    case.read(TX_COUNT)
+    case.frame_count()
+    start_case(case, 0, 8, 16, 0x83)
+    sequence = case.fire(100, 2, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(TX_COUNT)
+    case.frame_count()
+
+    case.text("all resets released in one instant")
+    case.mark()
+    case.fire(100, 0, 0, outcome=AFTER, cause="core_reset")
+    case.all_reset(400, together=True)
+    case.try_write(GATE_START, 0x41)
+    start_case(case, 0, 8, 16, 0x84)
+    case.at(300)
+    case.read(STATUS)
+    sequence = case.fire(400, 1, 0)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_txchange():
+    case = Case("txchange", seed=909)
+    start_case(case, 0, 4, 16, 0x91)
+    case.text("transmit closed early by a tx change")
+    case.fire(100, 7, 3)
+    case.fire(700, 7, 3)
+    case.fire(1300, 8, 1)
+    sequence = case.fire(1900, 8, 1)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.write(STATUS, EARLY_CLOSE)
+
+    case.text("core reset inside a transmit, fires go on")
+    case.mark()
+    case.fire(100, 5, 7)
+    case.fire(700, 5, 7)
+    case.fire(1300, 5, 7, outcome=AFTER, cause="core_reset")
+    case.core_reset(1450)
+    case.try_write(GATE_START, 0x10)
+    case.write(CONTROL, 1)
+    case.settings(0, 4, 16, 0x92)
+    case.mark()
+    for n in range(5):
+        case.fire(100 + 600 * n, 5, 7)
+    sequence = case.fire(3100, 6, 0)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_registers():
+    case = Case("registers", seed=1010)
+    case.text("reset values")
+    for address in (ID, CONTROL, GATE_START, GATE_BLOCKS, LMS_STEP, SETTINGS_TAG, DESKEW_TIMEOUT,
+                    STATUS, TX_COUNT, DROP_COUNT, ABANDON_COUNT):
+        case.read(address)
+    case.frame_count()
+
+    case.text("unused addresses")
+    for address in range(0x0C, 0x100):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, expect=0, mask=0xFFFFFFFF)
+
+    case.text("read-only registers ignore writes")
+    for address in (ID, TX_COUNT, DROP_COUNT, ABANDON_COUNT, FRAME_COUNT):
+        case.emit(OP_WRITE, (address << 40) | 0x5A5A5A5A, 3)
+    for address in (ID, TX_COUNT, DROP_COUNT, ABANDON_COUNT):
+        case.read(address)
+    case.frame_count()
+
+    case.text("read and write")
+    for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000000):
+        for address in (CONTROL, GATE_START, GATE_BLOCKS, LMS_STEP, SETTINGS_TAG, DESKEW_TIMEOUT):
+            case.write(address, pattern)
+        for address in (CONTROL, GATE_START, GATE_BLOCKS, LMS_STEP, SETTINGS_TAG, DESKEW_TIMEOUT):
+            case.read(address)
+    case.overlap(LMS_STEP, 0x21, 0x42)
+    case.read(LMS_STEP)
+    case.write(DESKEW_TIMEOUT, 16)
+
+    case.text("fires ignored while disabled")
+    case.write(CONTROL, 0)
+    case.mark()
+    case.fire(100, 3, 0)
+    case.wait(700)
+    case.read(TX_COUNT)
+    case.read(STATUS)
+
+    case.text("staged settings wait for the tag")
+    case.write(CONTROL, 1)
+    case.settings(8, 2, 10, 0xA1)
+    case.write(GATE_START, 300)
+    case.write(GATE_BLOCKS, 40)
+    case.write(LMS_STEP, 255)
+    case.mark()
+    sequence = case.fire(100, 14, 0)
+    for address in (GATE_START, GATE_BLOCKS, LMS_STEP, SETTINGS_TAG):
+        case.read(address)
+    case.wait_sequence(sequence)
+
+    case.text("tag commits, blocks 40 run as 32, close strobe ignored")
+    case.write(SETTINGS_TAG, 0xA2)
+    case.mark()
+    sequence = case.fire(100, 15, 0)
+    case.fire(105, 3, 0)
+    case.read(STATUS)
+    case.read(TX_COUNT)
+    case.wait_sequence(sequence)
+
+    case.text("status write one to clear")
+    case.write(STATUS, 0)
+    case.read(STATUS)
+    case.write(STATUS, ~FIRE_CLOSE & 0xFFFFFFFF)
+    case.read(STATUS)
+    case.write(STATUS, FIRE_CLOSE)
+    case.read(STATUS)
+
+    case.text("blocks 0 runs as 32")
+    case.settings(0, 0, 16, 0xA3)
+    case.read(GATE_BLOCKS)
+    case.mark()
+    sequence = case.fire(100, 15, 0)
+    case.wait_sequence(sequence)
+    case.frame_count()
+    finish_case(case)
+    return case
+
+
+def run_cutshort():
+    case = Case("cutshort", seed=1111)
+    start_case(case, 0, 8, 16, 0xC1)
+    case.text("old sums in a half")
+    sequence = case.fire(100, 0, 0)
+    case.wait_sequence(sequence)
+
+    case.text("firing cut short after release")
+    case.fire(100, 1, 2)
+    case.fire(800, 1, 2, outcome=AFTER, cause="fire")
+    sequence = case.fire(1100, 1, 2)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("last firing cut short")
+    case.fire(100, 2, 1)
+    case.fire(800, 2, 1, outcome=AFTER, cause="fire")
+    case.fire(1100, 3, 1)
+    sequence = case.fire(1800, 3, 1)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("firing cut short while armed")
+    case.fire(100, 4, 2)
+    case.fire(800, 4, 2, outcome=BEFORE, cause="fire")
+    sequence = case.fire(820, 4, 2)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "skew": run_skew,
+    "settings": run_settings,
+    "stall": run_stall,
+    "marker": run_marker,
+    "ready": run_ready,
+    "contend": run_contend,
+    "resets": run_resets,
+    "txchange": run_txchange,
+    "registers": run_registers,
+    "cutshort": run_cutshort,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the block testbench vectors.")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    for name in names:
+        if name not in RUNS:
+            parser.error(f"unknown run {name}")
+        print(f"writing {name}")
+        case = RUNS[name]()
+        case.write_files()
+    print("done")
+
+
+if __name__ == "__main__":
+    main()
