@@ -1,0 +1,26 @@
+# Channel-group partition: implementation settings
+include = "signoff/fmc_group.limits.toml"
+design = "designs/fmc_group.json"
+patience = 4
+
+[files]
+synth = "build/fmc_group/results/1_synth.v"
+odb = "build/fmc_group/final.odb"
+gds = "build/fmc_group/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/fmc_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fmc_group.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are stitched in the flow after synthesis"
