@@ -17,6 +17,8 @@ group and give the group's frames in the order they leave the partition.
 """
 
 import dataclasses
+import re
+from pathlib import Path
 import zlib
 
 # Sizes
@@ -31,8 +33,18 @@ MAX_BLOCKS = 32
 GATE_START_LIMIT = 4096
 
 # Predictor
-ORDER = 4
-UPDATE_DELAY = 4
+# Take the order and the update delay from the RTL package, so that the
+# model and the design can never disagree on them.
+def package_parameter(name):
+    package = Path(__file__).resolve().parent.parent / "rtl" / "fmc_pkg.sv"
+    match = re.search(r"localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise RuntimeError(f"{name} not found in {package}")
+    return int(match.group(1))
+
+
+ORDER = package_parameter("ORDER")
+UPDATE_DELAY = package_parameter("UPDATE_DELAY")
 WEIGHT_FRACTION = 12
 WEIGHT_ONE = 1 << WEIGHT_FRACTION
 

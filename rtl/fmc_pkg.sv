@@ -20,7 +20,7 @@ package fmc_pkg;
   localparam int MAX_BLOCKS = 32;
 
   // Predictor
-  localparam int ORDER = 4;
+  localparam int ORDER = 2;
   localparam int UPDATE_DELAY = 4;
   localparam int WEIGHT_BITS = 16;
   localparam int WEIGHT_FRACTION = 12;
