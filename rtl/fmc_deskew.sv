@@ -3,7 +3,7 @@ module fmc_deskew (
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       fire_issue,
+  input  logic       fire_next,
   input  logic [7:0] timeout,
 
   input  logic [3:0] sts_aligned,
@@ -64,8 +64,8 @@ module fmc_deskew (
   assign guard_clear = guard == 3'd0;
   assign all_aligned = &sts_aligned;
   assign any_aligned = |sts_aligned;
-  assign pass_abandon = (|abandon) && guard_clear && !fire_issue;
-  assign watch = waiting && guard_clear && !fire_issue && !pass_abandon;
+  assign pass_abandon = (|abandon) && guard_clear && !fire_next;
+  assign watch = waiting && guard_clear && !fire_next && !pass_abandon;
   assign release_next = watch && all_aligned;
   assign timeout_next = watch && !all_aligned && tracking && elapsed >= timeout;
   assign complete = firing_live && released && !(|open) && guard_clear;
@@ -75,7 +75,7 @@ module fmc_deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard <= '0;
-    end else if (fire_issue) begin
+    end else if (fire_next) begin
       guard <= FIRE_GUARD;
     end else if (!guard_clear) begin
       guard <= guard - 3'd1;
@@ -88,7 +88,7 @@ module fmc_deskew (
       waiting <= 1'b0;
       tracking <= 1'b0;
       elapsed <= '0;
-    end else if (fire_issue) begin
+    end else if (fire_next) begin
       waiting <= 1'b1;
       tracking <= 1'b0;
       elapsed <= '0;
@@ -111,7 +111,7 @@ module fmc_deskew (
     if (!rst_n) begin
       firing_live <= 1'b0;
       released <= 1'b0;
-    end else if (fire_issue) begin
+    end else if (fire_next) begin
       firing_live <= 1'b1;
       released <= 1'b0;
     end else if (pass_abandon || timeout_next || complete) begin
@@ -122,7 +122,7 @@ module fmc_deskew (
     end
   end
 
-  assign fire_open_event = fire_issue && (|open);
+  assign fire_open_event = fire_next && (|open);
   assign timeout_event = timeout_next;
   assign loss_event = |loss;
   assign lane_reset_event = |lane_reset;

@@ -26,17 +26,20 @@ module fmc_frame_output (
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_PAYLOAD = 2'd1;
   localparam logic [1:0] KIND_TRAILER = 2'd2;
+
+  // Six entries cover the five cycles from issuing a slot to getting its
+  // credit back, so a word can leave in every cycle.
   localparam int SLICE_DEPTH = 6;
 
   logic        active;
   logic [1:0]  region;
   logic [6:0]  remaining;
 
-  logic        issue;
-  logic        issue_header;
-  logic        issue_payload;
-  logic        issue_trailer;
-  logic [1:0]  issue_kind;
+  logic        slot_start;
+  logic        slot_header;
+  logic        slot_payload;
+  logic        slot_trailer;
+  logic [1:0]  slot_kind;
   logic [1:0]  read_region;
   logic [7:0]  region_pointer;
 
@@ -63,21 +66,21 @@ module fmc_frame_output (
   logic        load;
   logic        shift;
 
-  // Issue one slot a cycle while the slice has a free entry for it
-  assign issue_header = !active && queue_valid && credits != 3'd0;
-  assign issue_payload = active && remaining != 7'd0 && credits != 3'd0;
-  assign issue_trailer = active && remaining == 7'd0 && credits != 3'd0;
-  assign issue = issue_header || issue_payload || issue_trailer;
-  assign queue_pop = issue_header;
+  // Start one slot a cycle while the slice has a free entry for it
+  assign slot_header = !active && queue_valid && credits != 3'd0;
+  assign slot_payload = active && remaining != 7'd0 && credits != 3'd0;
+  assign slot_trailer = active && remaining == 7'd0 && credits != 3'd0;
+  assign slot_start = slot_header || slot_payload || slot_trailer;
+  assign queue_pop = slot_header;
   assign read_region = active ? region : queue_region;
   assign region_pointer = read_pointer[read_region];
 
   always_comb begin
-    issue_kind = KIND_TRAILER;
-    if (issue_header) begin
-      issue_kind = KIND_HEADER;
-    end else if (issue_payload) begin
-      issue_kind = KIND_PAYLOAD;
+    slot_kind = KIND_TRAILER;
+    if (slot_header) begin
+      slot_kind = KIND_HEADER;
+    end else if (slot_payload) begin
+      slot_kind = KIND_PAYLOAD;
     end
   end
 
@@ -87,13 +90,13 @@ module fmc_frame_output (
       active <= 1'b0;
       region <= '0;
       remaining <= '0;
-    end else if (issue_header) begin
+    end else if (slot_header) begin
       active <= 1'b1;
       region <= queue_region;
       remaining <= queue_words;
-    end else if (issue_payload) begin
+    end else if (slot_payload) begin
       remaining <= remaining - 7'd1;
-    end else if (issue_trailer) begin
+    end else if (slot_trailer) begin
       active <= 1'b0;
     end
   end
@@ -104,7 +107,7 @@ module fmc_frame_output (
       read_enable <= 1'b0;
       read_address <= '0;
       read_pointer <= '0;
-    end else if (issue_header || issue_payload) begin
+    end else if (slot_header || slot_payload) begin
       read_enable <= 1'b1;
       read_address <= {read_region, region_pointer[6:0]};
       read_pointer[read_region] <= region_pointer + 8'd1;
@@ -123,8 +126,8 @@ module fmc_frame_output (
       word_valid <= 1'b0;
       word_kind <= '0;
     end else begin
-      access_valid <= issue;
-      access_kind <= issue_kind;
+      access_valid <= slot_start;
+      access_kind <= slot_kind;
       arrive_valid <= access_valid;
       arrive_kind <= access_kind;
       word_valid <= arrive_valid;
@@ -132,11 +135,10 @@ module fmc_frame_output (
     end
   end
 
-  // Register the read data at the SRAM pins, since it arrives late in the cycle
+  // Register the read data at the SRAM pins. It arrives late in the cycle, so
+  // the flop takes it in every cycle without an enable in the path.
   always_ff @(posedge clk) begin
-    if (arrive_valid && arrive_kind != KIND_TRAILER) begin
-      word_data <= read_data;
-    end
+    word_data <= read_data;
   end
 
   // Run the CRC over header and payload as they leave the FIFO
@@ -185,7 +187,7 @@ module fmc_frame_output (
         slice_read <= (slice_read == 3'(SLICE_DEPTH - 1)) ? 3'd0 : slice_read + 3'd1;
       end
       slice_count <= slice_count + 3'(word_valid) - 3'(shift);
-      credits <= credits - 3'(issue) + 3'(shift);
+      credits <= credits - 3'(slot_start) + 3'(shift);
     end
   end
 

@@ -59,7 +59,7 @@ module fmc_top (
   logic [7:0]       deskew_timeout;
   logic [11:0]      status_set;
 
-  logic             fire_issue;
+  logic             fire_next;
   logic             ctl_fire;
   logic             ctl_first;
   logic             ctl_last;
@@ -194,7 +194,7 @@ module fmc_top (
     .step            (step),
     .tag             (tag),
     .sts_free        (sts_free),
-    .fire_issue      (fire_issue),
+    .fire_next       (fire_next),
     .ctl_fire        (ctl_fire),
     .ctl_first       (ctl_first),
     .ctl_last        (ctl_last),
@@ -215,7 +215,7 @@ module fmc_top (
   fmc_deskew u_deskew (
     .clk              (core_root),
     .rst_n            (core_reset_n),
-    .fire_issue       (fire_issue),
+    .fire_next        (fire_next),
     .timeout          (deskew_timeout),
     .sts_aligned      (sts_aligned),
     .sts_open         (sts_open),

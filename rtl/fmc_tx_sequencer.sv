@@ -14,7 +14,7 @@ module fmc_tx_sequencer (
   input  logic [7:0]       tag,
   input  logic [3:0]       sts_free,
 
-  output logic             fire_issue,
+  output logic             fire_next,
   output logic             ctl_fire,
   output logic             ctl_first,
   output logic             ctl_last,
@@ -75,7 +75,7 @@ module fmc_tx_sequencer (
   assign tx_started = taken && first && (&free);
   assign tx_dropped = taken && first && !(&free);
   assign early_close = taken && first && open;
-  assign fire_issue = tx_started || (follow && open_started);
+  assign fire_next = tx_started || (follow && open_started);
   assign last = first ? (strobe_avg == 4'd0) : (firings_left == 4'd1);
 
   // Keep receive channel c only when it is at or above the transmit index
@@ -123,9 +123,9 @@ module fmc_tx_sequencer (
       ctl_first <= 1'b0;
       ctl_last <= 1'b0;
     end else begin
-      ctl_fire <= fire_issue;
-      ctl_first <= fire_issue && first;
-      ctl_last <= fire_issue && last;
+      ctl_fire <= fire_next;
+      ctl_first <= fire_next && first;
+      ctl_last <= fire_next && last;
     end
   end
 
