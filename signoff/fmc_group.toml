@@ -11,6 +11,44 @@ gds = "build/fmc_group/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# Partition pin budgets: 60% of the period outside, 40% inside
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "grp_ready"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [1.0, 9.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/fmc_group.func.sdc"]

@@ -1,0 +1,47 @@
+# FMC block build
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: all ci bench bench-group bench-top early-group early-top cases
+
+all: group-place
+
+include flow/fmc_group.mk
+
+# Regenerate the bench vectors from the reference model
+cases:
+	python3 model/gen_group_cases.py
+	python3 model/gen_top_cases.py
+
+# Function: lock, design and bench at both levels
+bench: bench-group bench-top
+
+bench-group:
+	signoff run signoff/fmc_group.toml --only lock,design,bench --out build/ci/group-bench
+
+bench-top:
+	signoff run signoff/fmc_top.toml --only lock,design,bench --out build/ci/top-bench
+
+# Constraints against the limits before routing
+early-group: group-place
+	signoff run signoff/fmc_group.toml --early build/fmc_group/results/3_place.odb --out build/ci/group-early
+
+early-top:
+	signoff run signoff/fmc_top.toml --early build/fmc_top/results/1_synth.v --out build/ci/top-early
+
+# Gate the placed partition: constraints, endpoints, macros, supplies
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+GATE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+GATE_ENV = CHECK_DB=build/fmc_group/results/3_place.odb CHECK_SDC=sdc/fmc_group.func.sdc SLOW_LIB_FILES="$(GATE_LIBS)"
+
+group-gate: group-place
+	$(GATE_ENV) CHECK_OUT=build/ci/group-gate openroad -exit -no_init -threads 4 scripts/check_placed.tcl
+
+group-gate-faults: group-place
+	$(GATE_ENV) scripts/test_check_placed.sh
+
+# Test command of the README
+ci: bench group-gate group-gate-faults early-group group-check
