@@ -40,10 +40,13 @@ ACTION_ABANDON_AFTER_RELEASE = 2
 ACTION_LANE_RESET = 3
 ACTION_ABANDON_AFTER_ALIGNED = 4
 
-# Fire wait flags
+# Fire wait flags. With one of the last three set, the gap is the core_clk
+# edge after that reset edge at which the fire is sampled.
 WAIT_FREE = 1 << 31
 WAIT_DURING_GATE = 1 << 30
-WAIT_NOW = 1 << 29
+WAIT_CORE_RESET_END = 1 << 29
+WAIT_LANE_RESET_END = 1 << 28
+WAIT_LANE_RESET_START = 1 << 27
 
 # Expected status in a firing's window
 EXPECT_ABANDON = 1 << 0
@@ -54,6 +57,9 @@ OVERFLOW_REQUIRED = 1 << 3
 OVERFLOW_ANY = 2 << 3
 CHECK_FREE_HIGH = 1 << 5
 CHECK_FREE_LOW = 1 << 6
+EXPECT_IGNORED = 1 << 7
+CHECK_HELD = 1 << 8
+CHECK_OPEN = 1 << 9
 RELEASE_NEVER = 0xFFFF
 
 STEP_WORDS = 16
@@ -140,6 +146,8 @@ class Run:
                 trace = [shape.randint(-2048, 2047) for _ in range(length)]
             elif style == "high":
                 trace = [2047.0 if j % 2 == 0 else -2048.0] * length
+            elif style == "one_high" and j == 1:
+                trace = [2047.0] * length
             channels.append([clip12(value + noise_source.gauss(0, noise)) for value in trace])
         return [model.lane_word([channels[j][s] for j in range(model.LANE_CHANNELS)])
                 for s in range(length)]
@@ -149,22 +157,30 @@ class Run:
     def fire(self, first=False, last=False, record=None, outcome=model.COMPLETE,
              words=None, marker_delay=8, release=0, action=ACTION_NONE, action_delay=0,
              action_phase=0, action_length=16, gap=0, wait=0, expect=0, tail=24,
-             measure=False, style="echo", amplitude=1200, noise=6):
-        """One ctl_fire with its lane A-scan, release and outcome."""
-        if first:
+             measure=False, style="echo", amplitude=1200, noise=6, ignored=False):
+        """One ctl_fire with its lane A-scan, release and outcome.
+
+        An ignored fire comes too early after a reset. The group must not
+        take it, so the model's state is left as it was.
+        """
+        if first and not ignored:
             if self.open is not None:
                 self.close(programmed=10 ** 6)
             self.open = model.Transmit(record, [], [], 0)
             self.open_fires = 0
-        transmit = self.open
-        record = transmit.record
+        transmit = None if ignored else self.open
+        if transmit is not None:
+            record = transmit.record
         if words is None:
             words = self.waveform(record, self.rng.getrandbits(32), amplitude, noise, style)
         offset = len(self.lane)
         self.lane.extend(words)
-        transmit.firings.append([0] * record.start + words)
-        transmit.outcomes.append(outcome)
-        self.open_fires += 1
+        if transmit is not None:
+            transmit.firings.append([0] * record.start + words)
+            transmit.outcomes.append(outcome)
+            self.open_fires += 1
+        else:
+            expect |= EXPECT_IGNORED
         flags = int(first) | int(last) << 1 | record.keep << 4 | record.transmit << 8
         index = self.step(OP_FIRE, [
             flags,
@@ -172,7 +188,7 @@ class Run:
             record.start | record.blocks << 12 | record.step << 18,
             offset, tail, marker_delay, release, action, action_delay,
             action_phase, action_length, gap | wait, expect, int(measure), 0])
-        if last:
+        if last and transmit is not None:
             last_frame = self.close(programmed=self.open_fires)
             if measure:
                 self.steps[index][15] = last_frame
@@ -191,8 +207,8 @@ class Run:
         self.descriptors.append(-1)
         self.step(OP_CORE_RESET, [length, phase, int(lane_too), lane_length])
 
-    def lane_reset(self, length=16, phase=0):
-        self.step(OP_LANE_RESET, [length, phase])
+    def lane_reset(self, length=16, phase=0, background=False):
+        self.step(OP_LANE_RESET, [length, phase, int(background)])
 
     def credit_hold(self, cycles):
         self.step(OP_CREDIT_HOLD, [cycles])
@@ -280,8 +296,9 @@ def run_release():
     run.fire(release=40, outcome=model.ABANDON_BEFORE_WRITE,
              expect=EXPECT_ABANDON | EXPECT_LOSS | OVERFLOW_ANY)
     run.fire(release=0)
-    run.fire(release=RELEASE_NEVER, outcome=model.ABANDON_BEFORE_WRITE, tail=60,
-             expect=EXPECT_ABANDON | EXPECT_LOSS | OVERFLOW_REQUIRED)
+    for marker_delay in (8, 9, 10, 11, 12, 13):
+        run.fire(release=RELEASE_NEVER, outcome=model.ABANDON_BEFORE_WRITE, tail=60, marker_delay=marker_delay,
+                 expect=EXPECT_ABANDON | EXPECT_LOSS | OVERFLOW_REQUIRED)
     run.fire(release=delay_8_words, last=True)
 
     settings = record(transmit=4, sequence=41, tag=0x12, keep=0x5, start=0, blocks=2, step=3)
@@ -348,7 +365,7 @@ def run_abandon():
     run.fire(first=True, record=settings, wait=WAIT_FREE)
     run.fire(outcome=model.ABANDON_BEFORE_WRITE, marker_delay=20)
     settings = record(transmit=10, sequence=sequence + 9, tag=0x2A, keep=0xC, start=0, blocks=1, step=2)
-    run.fire(first=True, record=settings, gap=8, wait=WAIT_DURING_GATE)
+    run.fire(first=True, record=settings, gap=8, wait=WAIT_DURING_GATE, expect=CHECK_OPEN)
     run.fire(last=True)
     run.drain()
 
@@ -357,7 +374,16 @@ def run_abandon():
     run.fire(first=True, record=settings, wait=WAIT_FREE)
     run.fire(outcome=model.ABANDON_BEFORE_WRITE, release=RELEASE_NEVER)
     settings = record(transmit=8, sequence=sequence + 7, tag=0x28, keep=0xF, start=0, blocks=1, step=2)
-    run.fire(first=True, record=settings, gap=40, wait=WAIT_DURING_GATE)
+    run.fire(first=True, record=settings, gap=32, wait=WAIT_DURING_GATE, expect=CHECK_HELD)
+    run.fire(last=True)
+    run.drain()
+
+    # first fire of a new transmit during a released gate leaves the old half with no firing (sts_empty)
+    settings = record(transmit=11, sequence=sequence + 10, tag=0x2B, keep=0x5, start=0, blocks=4, step=6)
+    run.fire(first=True, record=settings, wait=WAIT_FREE)
+    run.fire(outcome=model.ABANDON_AFTER_WRITE)
+    settings = record(transmit=12, sequence=sequence + 11, tag=0x2C, keep=0xA, start=0, blocks=2, step=6)
+    run.fire(first=True, record=settings, gap=150, wait=WAIT_DURING_GATE, expect=CHECK_OPEN)
     run.fire(last=True)
     run.end()
     return run
@@ -400,6 +426,14 @@ def run_halves(group=2):
     for firing in range(17):
         run.fire(first=firing == 0, last=firing == 16, record=settings,
                  wait=WAIT_FREE if firing == 0 else 0, style="high", noise=0)
+
+    # one channel saturates in the other half while a long transmit is compressed
+    settings = record(transmit=0, sequence=sequence + 8, tag=0x39, keep=0xF, start=0, blocks=32, step=16)
+    run.fire(first=True, last=True, record=settings, wait=WAIT_FREE)
+    settings = record(transmit=6, sequence=sequence + 9, tag=0x3A, keep=0xF, start=0, blocks=1, step=5)
+    for firing in range(17):
+        run.fire(first=firing == 0, last=firing == 16, record=settings, style="one_high", noise=3,
+                 expect=CHECK_FREE_HIGH if firing == 0 else 0)
     run.end()
     return run
 
@@ -426,6 +460,23 @@ def run_credits():
     run.credit_delay(0, 0)
     settings = record(transmit=9, sequence=sequence + 6, tag=0x50, keep=0xF, start=0, blocks=4, step=16)
     run.fire(first=True, last=True, record=settings, wait=WAIT_FREE, style="full")
+
+    # second half closed early while the first is compressed, then compressed right after it
+    run.credit_delay(10, 30)
+    settings = record(transmit=2, sequence=sequence + 7, tag=0x51, keep=0xF, start=0, blocks=8, step=16)
+    run.fire(first=True, last=True, record=settings, wait=WAIT_FREE)
+    settings = record(transmit=13, sequence=sequence + 8, tag=0x52, keep=0x7, start=0, blocks=1, step=40)
+    run.fire(first=True, record=settings, expect=CHECK_FREE_HIGH)
+    run.fire(last=True, outcome=model.ABANDON_BEFORE_WRITE, action=ACTION_ABANDON_AFTER_FIRE, action_delay=3)
+    run.drain()
+
+    # short transmits queued behind withheld credits leave in the order they closed
+    run.credit_delay(1, 3)
+    run.credit_hold(6000)
+    for index in range(5):
+        settings = record(transmit=index + 3, sequence=sequence + 9 + index, tag=0x53 + index,
+                          keep=(0x1, 0x3, 0x8, 0x6, 0x1)[index], start=4 * index, blocks=1, step=16)
+        run.fire(first=True, last=True, record=settings, wait=WAIT_FREE)
     run.end()
     return run
 
@@ -487,13 +538,37 @@ def run_resets():
                  expect=EXPECT_ABANDON | EXPECT_LANE_RESET | OVERFLOW_ANY)
         run.fire(last=True)
 
-    # fire in the first cycle after a core reset in mid-traffic
+    # fire while the lane buffer is in its reset handshake
+    settings = record(transmit=10, sequence=sequence + 19, tag=0x6C, keep=0xF, start=0, blocks=2, step=16)
+    run.fire(first=True, record=settings, wait=WAIT_FREE)
+    run.wait(400)
+    run.lane_reset(length=16, phase=rng.randint(0, 19999), background=True)
+    run.fire(outcome=model.ABANDON_BEFORE_WRITE, gap=12, wait=WAIT_LANE_RESET_START,
+             expect=EXPECT_ABANDON | EXPECT_LANE_RESET | OVERFLOW_ANY)
+    run.fire(outcome=model.ABANDON_BEFORE_WRITE, gap=1, wait=WAIT_LANE_RESET_END,
+             expect=EXPECT_ABANDON | EXPECT_LANE_RESET | OVERFLOW_ANY)
+    run.fire(last=True)
+
+    # fire at the second edge after a core reset, ignored
     settings = record(transmit=8, sequence=sequence + 20, tag=0x70, keep=0xF, start=0, blocks=8, step=16)
     run.fire(first=True, last=True, record=settings, wait=WAIT_FREE)
     run.wait(700)
     run.core_reset(length=16, phase=rng.randint(0, 9999))
+    settings = record(transmit=11, sequence=sequence + 22, tag=0x72, keep=0xF, start=0, blocks=2, step=16)
+    run.fire(first=True, last=True, record=settings, marker_delay=30, gap=2, wait=WAIT_CORE_RESET_END,
+             ignored=True)
+    run.wait(600)
+
+    # fire at the first edge after a core reset in mid-traffic, ignored, then at the third, taken
+    settings = record(transmit=8, sequence=sequence + 23, tag=0x73, keep=0xF, start=0, blocks=8, step=16)
+    run.fire(first=True, last=True, record=settings)
+    run.wait(700)
+    run.core_reset(length=16, phase=rng.randint(0, 9999))
+    settings = record(transmit=12, sequence=sequence + 24, tag=0x74, keep=0xB, start=0, blocks=2, step=16)
+    run.fire(first=True, last=True, record=settings, marker_delay=30, gap=1, wait=WAIT_CORE_RESET_END,
+             ignored=True)
     settings = record(transmit=9, sequence=sequence + 21, tag=0x71, keep=0x7, start=0, blocks=2, step=16)
-    run.fire(first=True, last=True, record=settings, marker_delay=30, wait=WAIT_NOW)
+    run.fire(first=True, last=True, record=settings, marker_delay=30, gap=3, wait=WAIT_CORE_RESET_END)
     run.end()
     return run
 

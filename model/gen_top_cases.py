@@ -30,7 +30,7 @@ OP_DRAIN_LIMIT = 0x13
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_OVERLAP = 0x22
-OP_TRY_WRITE = 0x23
+OP_AFTER_RESET = 0x23
 OP_FRAME_COUNT = 0x24
 OP_READY = 0x30
 OP_CORE_RESET = 0x40
@@ -75,7 +75,8 @@ EARLY_CLOSE = 1 << 5
 EMPTY = 1 << 6
 FIRE_CLOSE = 1 << 7
 
-# Outcome that the scenario leaves open: complete, or abandoned before a write
+# Outcome that the scenario leaves open: complete, or abandoned before a write.
+# Only the clock phase may leave it open, as with a skew of 9 words.
 EITHER = "either"
 
 # Timing of the scenarios in core cycles
@@ -147,7 +148,7 @@ class Case:
     # Block state after a core reset
     def reset_block(self, epoch):
         self.epoch = epoch
-        self.enable = None
+        self.enable = False
         self.staged = {"start": 0, "blocks": 32, "step": 16}
         self.committed = {"start": 0, "blocks": 32, "step": 16, "tag": 0}
         self.tag = 0
@@ -250,8 +251,6 @@ class Case:
             ABANDON_COUNT: self.abandon_count,
         }
         if address == CONTROL:
-            if self.enable is None:
-                return 0, 0
             return int(self.enable), 0xFFFFFFFF
         if address == STATUS:
             return self.status, 0xFFFFFFFF & ~self.status_unknown & ~self.status_any
@@ -277,13 +276,16 @@ class Case:
         self.script.append(second)
         self.apply_write(address, first)
 
-    def try_write(self, address, value):
-        """A write in the first cycle after a reset: taken or ignored, never half done."""
-        ignored, _ = self.register_value(address)
-        self.apply_write(address, value)
-        taken, _ = self.register_value(address)
-        self.emit(OP_TRY_WRITE, (address << 40) | value, 9)
-        self.script.append((taken << 32) | ignored)
+    def after_reset(self, address, early, late, strobe=True):
+        """Transfers at the second edge after core_rst_n rises, ignored, and a write at the third, taken.
+
+        The bench presents a write of early (and a fire strobe) at the second
+        edge and a write of late at the third, then reads the register back.
+        """
+        self.apply_write(address, late)
+        self.emit(OP_AFTER_RESET, (address << 40) | (int(strobe) << 32) | (early & 0xFFFFFFFF), 5)
+        self.script.append(late & 0xFFFFFFFF)
+        self.read(address)
 
     def frame_count(self):
         self.emit(OP_FRAME_COUNT, 0, 3)
@@ -310,6 +312,8 @@ class Case:
     def channel_samples(self, scene, channel, start, length):
         if self.lane_style == "noise":
             return [self.random.randint(-2048, 2047) for _ in range(length)]
+        if self.lane_style == "extreme":
+            return [2047 if (channel + i) % 2 == 0 else -2048 for i in range(start, start + length)]
         samples = []
         reflectors = scene[channel]
         for i in range(start, start + length):
@@ -542,7 +546,8 @@ class Case:
                                         settings["blocks"] * model.BLOCK_SAMPLES)
             transmit.firings.append(Firing(absolute, words, outcome, cause, timing))
             cause_bits = {"timeout": DESKEW, "loss": LOSS, "lane_reset": LANE_RESET, "fire": FIRE_OPEN,
-                          "timeout_or_loss": DESKEW | LOSS, "core_reset": 0, None: 0}[cause]
+                          "timeout_or_loss": DESKEW | LOSS, "handshake": LANE_RESET, "core_reset": 0,
+                          None: 0}[cause]
             if outcome in (BEFORE, AFTER):
                 self.abandon_count += 1
                 if cause == "timeout_or_loss":
@@ -550,6 +555,12 @@ class Case:
                     self.maybe_status(cause_bits)
                 else:
                     self.set_status(cause_bits)
+
+                # The lane's group abandons the fire at once, and the other groups follow
+                # either its sts_abandon or the deskew timeout. The specification leaves
+                # the latency that decides between them open.
+                if cause == "handshake":
+                    self.maybe_status(DESKEW)
             elif outcome == EITHER:
                 self.abandon_unknown = True
                 self.maybe_status(cause_bits)
@@ -567,7 +578,9 @@ class Case:
                 break
         else:
             raise ScenarioError(f"{self.name}: no transmit with sequence {sequence}")
-        if transmit.may_be_empty:
+        sends = any(entry["epoch"] == self.epoch and entry["sequence"] == sequence
+                    and entry["kind"] != KIND_EMPTY_OPTION for entry in self.expected)
+        if transmit.may_be_empty or not sends:
             self.emit(OP_WAIT_QUIET, 1500)
         else:
             self.emit(OP_WAIT_SEQUENCE, (sequence << 32) | timeout)
@@ -847,25 +860,32 @@ def run_resets():
     case.text("all resets together from an unknown state")
     case.junk(60)
     case.all_reset()
-    case.try_write(GATE_START, 0x123)
+    case.write(GATE_START, 0x123)
     case.read(ID)
+    case.read(CONTROL)
     start_case(case, 0, 8, 16, 0x81)
 
     case.text("core reset alone with frames in flight")
     sequence = case.fire(100, 0, 0)
     case.core_reset(1200, optional=(sequence,))
-    case.try_write(GATE_START, 0x2C)
+
+    # Fire within 16 cycles of the ignored strobe, which must not count for the fire guard
+    case.after_reset(GATE_START, 0x123, 0x2C)
+    case.write(CONTROL, 1)
+    sequence = case.fire(None, 15, 0)
+    case.read(CONTROL)
     case.read(TX_COUNT)
     case.read(STATUS)
+    case.wait_sequence(sequence)
     start_case(case, 0, 8, 16, 0x82)
 
-    # The core side sees a lane reset end through a synchronizer, so a fire in
-    # the first cycle after it may still be abandoned as a lane reset.
+    # The core side sees a lane reset end through a synchronizer, so a fire
+    # right after it meets an unfinished handshake and is abandoned.
     case.text("lane 0 reset inside a gate, fire right after")
     case.fire(100, 0, 2)
     case.fire(700, 0, 2, outcome=AFTER, cause="lane_reset")
     case.lane_reset(900, 0b0001)
-    sequence = case.fire(None, 0, 2, outcome=EITHER, cause="lane_reset")
+    sequence = case.fire(None, 0, 2, outcome=BEFORE, cause="handshake")
     case.wait_sequence(sequence)
     case.read(STATUS)
 
@@ -874,8 +894,10 @@ def run_resets():
     case.mark()
     case.fire(100, 4, 1)
     case.lane_reset(700, 0b0010)
-    sequence = case.fire(None, 4, 1, outcome=EITHER, cause="lane_reset")
+    sequence = case.fire(None, 4, 1, outcome=BEFORE, cause="handshake")
     case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
     case.write(STATUS, LANE_RESET)
     case.read(STATUS)
 
@@ -900,7 +922,7 @@ def run_resets():
     case.fire(100, 0, 1)
     case.fire(700, 0, 1, outcome=AFTER, cause="core_reset")
     case.all_reset(900)
-    case.try_write(GATE_START, 0x40)
+    case.write(GATE_START, 0x40)
     case.read(STATUS)
     case.read(TX_COUNT)
     case.frame_count()
@@ -915,7 +937,7 @@ def run_resets():
     case.mark()
     case.fire(100, 0, 0, outcome=AFTER, cause="core_reset")
     case.all_reset(400, together=True)
-    case.try_write(GATE_START, 0x41)
+    case.after_reset(GATE_START, 0x77, 0x41)
     start_case(case, 0, 8, 16, 0x84)
     case.at(300)
     case.read(STATUS)
@@ -943,7 +965,7 @@ def run_txchange():
     case.fire(700, 5, 7)
     case.fire(1300, 5, 7, outcome=AFTER, cause="core_reset")
     case.core_reset(1450)
-    case.try_write(GATE_START, 0x10)
+    case.after_reset(GATE_START, 0x0F, 0x10)
     case.write(CONTROL, 1)
     case.settings(0, 4, 16, 0x92)
     case.mark()
@@ -1059,6 +1081,20 @@ def run_cutshort():
     case.fire(100, 4, 2)
     case.fire(800, 4, 2, outcome=BEFORE, cause="fire")
     sequence = case.fire(820, 4, 2)
+    case.wait_sequence(sequence)
+
+    # Sums of 16 firings reach 32752 and -32768 without saturating
+    case.text("sixteen firings at full scale")
+    case.set_lanes("extreme")
+    case.settings(8, 1, 16, 0xC2)
+    case.mark()
+    for n in range(16):
+        sequence = case.fire(100 + 160 * n, 0, 15)
+    case.wait_sequence(sequence)
+
+    # The first firing of the next transmit writes over those sums, so its adds must not count
+    case.text("one firing over the full-scale sums")
+    sequence = case.fire(100, 1, 0)
     case.wait_sequence(sequence)
     finish_case(case)
     return case

@@ -87,17 +87,19 @@ module fmc_gate_reader
     endcase
   end
 
-  // Hold the head during a fire so that the new firing keeps its marker
-  assign read = head_valid && read_wanted && !fire && !control_end;
+  // Hold the head during a fire so that the new firing keeps its marker, but
+  // drop a held marker so that the new firing never aligns on the old A-scan
+  assign read = head_valid && ((read_wanted && !fire && !control_end) || (state == HELD && fire));
 
   // Words of the firing from the marker on, kept clear of the head data
   // because this drives the load enables of every accumulator
   assign firing_read = head_valid && !control_end && (state == RELEASED || (state == HELD && release_request && !high_water));
   assign loss = !control_end && !lane_reset_end && (high_water || (firing_read && head_gap));
-  assign overflow = read && head_gap && (state == IDLE || state == ARMED);
+  assign overflow = read && head_gap && (state == IDLE || state == ARMED || (state == HELD && fire));
   assign gate_word = firing_read && !head_gap && skip == '0;
 
-  // Samples and firing end, a gap word is cleared by the flush
+  // Samples and firing end. A gap word is handed on too, and the loss that
+  // it raises flushes it.
   assign sample_valid = firing_read && skip == '0;
   assign gate_end = gate_word && sample_offset == last_offset;
   assign abandon_now = control_end || lane_reset_end || loss;

@@ -49,75 +49,68 @@ module fmc_half_control
   output logic                       sts_empty
 );
 
-  typedef enum logic [1:0] {
-    FREE,
-    ACCUMULATING,
-    FULL,
-    COMPRESSING
-  } half_state_t;
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] ACCUMULATING = 2'd1;
+  localparam logic [1:0] FULL = 2'd2;
+  localparam logic [1:0] COMPRESSING = 2'd3;
 
-  typedef struct packed {
-    logic [3:0]                 tx;
-    logic [SEQ_BITS-1:0]        seq;
-    logic [TAG_BITS-1:0]        tag;
-    logic [LANE_CHANNELS-1:0]   keep;
-    logic [GATE_START_BITS-1:0] gate_start;
-    logic [GATE_BLOCK_BITS-1:0] gate_blocks;
-    logic [STEP_BITS-1:0]       step;
-  } settings_t;
+  // Settings record of each half
+  logic [3:0]                 record_tx [2];
+  logic [SEQ_BITS-1:0]        record_seq [2];
+  logic [TAG_BITS-1:0]        record_tag [2];
+  logic [LANE_CHANNELS-1:0]   record_keep [2];
+  logic [GATE_START_BITS-1:0] record_gate_start [2];
+  logic [GATE_BLOCK_BITS-1:0] record_gate_blocks [2];
+  logic [STEP_BITS-1:0]       record_step [2];
 
-  typedef struct packed {
-    half_state_t                state;
-    logic [FIRING_BITS-1:0]     firings;
-    logic [FIRING_BITS-1:0]     fires;
-    logic [LANE_CHANNELS-1:0]   saturated;
-    logic                       early;
-  } progress_t;
+  // State and progress of each half
+  logic [1:0]                 state [2];
+  logic [FIRING_BITS-1:0]     firings [2];
+  logic [FIRING_BITS-1:0]     fires [2];
+  logic [LANE_CHANNELS-1:0]   saturation [2];
+  logic                       early [2];
+  logic [1:0]                 state_next [2];
+  logic [FIRING_BITS-1:0]     firings_next [2];
+  logic [FIRING_BITS-1:0]     fires_next [2];
+  logic [LANE_CHANNELS-1:0]   saturation_next [2];
+  logic                       early_next [2];
 
-  settings_t                settings [2];
-  progress_t                progress [2];
-  progress_t                progress_next [2];
-  logic                     fire_delayed;
-  logic                     firing_last;
-  logic                     firing_last_next;
-  logic                     last_closed;
-  logic                     last_closed_next;
-  logic                     take;
-  logic                     take_half;
-  logic                     empty_next;
-  logic                     start_next;
-  logic                     compress_half_next;
-  logic                     full_any;
-  logic                     compressing_any;
-  logic                     oldest_full;
-
-  // Close a half, freeing it when there is nothing to compress
-  function automatic progress_t closed(input progress_t half, input logic [LANE_CHANNELS-1:0] keep, input logic by_last);
-    closed = half;
-    if (half.firings == '0 || keep == '0) begin
-      closed.state = FREE;
-    end else begin
-      closed.state = FULL;
-      closed.early = !by_last || half.firings < half.fires;
-    end
-  endfunction
+  logic                       fire_delayed;
+  logic                       firing_last;
+  logic                       firing_last_next;
+  logic                       last_closed;
+  logic                       last_closed_next;
+  logic                       take;
+  logic                       take_half;
+  logic                       empty_next;
+  logic                       start_next;
+  logic                       compress_half_next;
+  logic                       full_any;
+  logic                       compressing_any;
+  logic                       oldest_full;
 
   // Accumulating half
-  assign accumulating = progress[0].state == ACCUMULATING || progress[1].state == ACCUMULATING;
-  assign accumulating_half = progress[1].state == ACCUMULATING;
-  assign accumulating_first = progress[accumulating_half].firings == '0;
-  assign accumulating_keep = settings[accumulating_half].keep;
-  assign accumulating_gate_start = settings[accumulating_half].gate_start;
-  assign accumulating_gate_blocks = settings[accumulating_half].gate_blocks;
+  assign accumulating = state[0] == ACCUMULATING || state[1] == ACCUMULATING;
+  assign accumulating_half = state[1] == ACCUMULATING;
+  assign accumulating_first = firings[accumulating_half] == '0;
+  assign accumulating_keep = record_keep[accumulating_half];
+  assign accumulating_gate_start = record_gate_start[accumulating_half];
+  assign accumulating_gate_blocks = record_gate_blocks[accumulating_half];
 
   // Compressor candidate, oldest full half first
-  assign full_any = progress[0].state == FULL || progress[1].state == FULL;
-  assign compressing_any = progress[0].state == COMPRESSING || progress[1].state == COMPRESSING;
-  assign oldest_full = (progress[0].state == FULL && progress[1].state == FULL) ? !last_closed : progress[1].state == FULL;
+  assign full_any = state[0] == FULL || state[1] == FULL;
+  assign compressing_any = state[0] == COMPRESSING || state[1] == COMPRESSING;
+  assign oldest_full = (state[0] == FULL && state[1] == FULL) ? !last_closed : state[1] == FULL;
 
   // Half transitions, applied in event order
   always_comb begin
-    progress_next = progress;
+    for (int h = 0; h < 2; h++) begin
+      state_next[h] = state[h];
+      firings_next[h] = firings[h];
+      fires_next[h] = fires[h];
+      saturation_next[h] = saturation[h];
+      early_next[h] = early[h];
+    end
     firing_last_next = firing_last;
     last_closed_next = last_closed;
     take = 1'b0;
@@ -128,98 +121,131 @@ module fmc_half_control
 
     // Free the half the compressor has finished
     for (int h = 0; h < 2; h++) begin
-      if (done && progress[h].state == COMPRESSING) begin
-        progress_next[h].state = FREE;
+      if (done && state[h] == COMPRESSING) begin
+        state_next[h] = FREE;
       end
     end
 
     // Collect saturation from the writes
     for (int c = 0; c < LANE_CHANNELS; c++) begin
       if (saturated[c]) begin
-        progress_next[saturated_half[c]].saturated[c] = 1'b1;
+        saturation_next[saturated_half[c]][c] = 1'b1;
       end
     end
 
     // End of the open firing
     if (accumulating && (firing_complete || firing_abandon)) begin
       if (firing_complete) begin
-        progress_next[accumulating_half].firings = progress[accumulating_half].firings + 1'b1;
+        firings_next[accumulating_half] = firings[accumulating_half] + 1'b1;
       end else if (firing_wrote) begin
-        progress_next[accumulating_half].firings = '0;
-        progress_next[accumulating_half].saturated = '0;
+        firings_next[accumulating_half] = '0;
+        saturation_next[accumulating_half] = '0;
       end
-      if (firing_last) begin
-        empty_next = progress_next[accumulating_half].firings == '0;
-        if (progress_next[accumulating_half].firings != '0 && settings[accumulating_half].keep != '0) begin
-          last_closed_next = accumulating_half;
+    end
+
+    // Close after the last firing, freeing a half with nothing to compress
+    for (int h = 0; h < 2; h++) begin
+      if (accumulating && accumulating_half == 1'(h) && (firing_complete || firing_abandon) && firing_last) begin
+        empty_next = firings_next[h] == '0;
+        if (firings_next[h] == '0 || record_keep[h] == '0) begin
+          state_next[h] = FREE;
+        end else begin
+          state_next[h] = FULL;
+          early_next[h] = firings_next[h] < fires[h];
+          last_closed_next = 1'(h);
         end
-        progress_next[accumulating_half] = closed(progress_next[accumulating_half], settings[accumulating_half].keep, 1'b1);
       end
     end
 
     // The fire is taken a cycle late, after the reader's registered outcome
     // of the firing that the fire ended. A first fire closes the open half
-    // and takes a free one.
+    // early and takes a free one.
     if (fire_delayed) begin
       firing_last_next = fire_last;
-      if (fire_first) begin
-        for (int h = 0; h < 2; h++) begin
-          if (progress_next[h].state == ACCUMULATING) begin
-            empty_next = progress_next[h].firings == '0;
-            if (progress_next[h].firings != '0 && settings[h].keep != '0) begin
-              last_closed_next = 1'(h);
-            end
-            progress_next[h] = closed(progress_next[h], settings[h].keep, 1'b0);
-          end
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      if (fire_delayed && fire_first && state_next[h] == ACCUMULATING) begin
+        empty_next = firings_next[h] == '0;
+        if (firings_next[h] == '0 || record_keep[h] == '0) begin
+          state_next[h] = FREE;
+        end else begin
+          state_next[h] = FULL;
+          early_next[h] = 1'b1;
+          last_closed_next = 1'(h);
         end
-        if (progress_next[0].state == FREE || progress_next[1].state == FREE) begin
-          take = 1'b1;
-          take_half = progress_next[0].state != FREE;
-          progress_next[take_half].state = ACCUMULATING;
-          progress_next[take_half].firings = '0;
-          progress_next[take_half].fires = FIRING_BITS'(1);
-          progress_next[take_half].saturated = '0;
-          progress_next[take_half].early = 1'b0;
-        end
-      end else if (accumulating && progress_next[accumulating_half].state == ACCUMULATING) begin
-        progress_next[accumulating_half].fires = progress[accumulating_half].fires + 1'b1;
       end
+    end
+
+    if (fire_delayed && fire_first && (state_next[0] == FREE || state_next[1] == FREE)) begin
+      take = 1'b1;
+      take_half = state_next[0] != FREE;
+      state_next[take_half] = ACCUMULATING;
+      firings_next[take_half] = '0;
+      fires_next[take_half] = FIRING_BITS'(1);
+      saturation_next[take_half] = '0;
+      early_next[take_half] = 1'b0;
+    end
+
+    if (fire_delayed && !fire_first && accumulating && state_next[accumulating_half] == ACCUMULATING) begin
+      fires_next[accumulating_half] = fires[accumulating_half] + 1'b1;
     end
 
     // Start the compressor once the half has no write in flight
     if (!busy && !compressing_any && full_any && !writes_pending[oldest_full]) begin
       start_next = 1'b1;
       compress_half_next = oldest_full;
-      progress_next[oldest_full].state = COMPRESSING;
+      state_next[oldest_full] = COMPRESSING;
     end
   end
 
-  // Half records
+  // Half state and progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int h = 0; h < 2; h++) begin
-        progress[h] <= '0;
-        settings[h] <= '0;
+        state[h] <= FREE;
+        firings[h] <= '0;
+        fires[h] <= '0;
+        saturation[h] <= '0;
+        early[h] <= 1'b0;
       end
       fire_delayed <= 1'b0;
       firing_last <= 1'b0;
       last_closed <= 1'b0;
     end else begin
-      fire_delayed <= fire;
-      progress <= progress_next;
-      if (take) begin
-        settings[take_half] <= '{
-          tx:          fire_tx,
-          seq:         fire_seq,
-          tag:         fire_tag,
-          keep:        fire_keep,
-          gate_start:  fire_gate_start,
-          gate_blocks: fire_gate_blocks,
-          step:        fire_step
-        };
+      for (int h = 0; h < 2; h++) begin
+        state[h] <= state_next[h];
+        firings[h] <= firings_next[h];
+        fires[h] <= fires_next[h];
+        saturation[h] <= saturation_next[h];
+        early[h] <= early_next[h];
       end
+      fire_delayed <= fire;
       firing_last <= firing_last_next;
       last_closed <= last_closed_next;
+    end
+  end
+
+  // Settings records, taken with the first fire
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        record_tx[h] <= '0;
+        record_seq[h] <= '0;
+        record_tag[h] <= '0;
+        record_keep[h] <= '0;
+        record_gate_start[h] <= '0;
+        record_gate_blocks[h] <= '0;
+        record_step[h] <= '0;
+      end
+    end else if (take) begin
+      record_tx[take_half] <= fire_tx;
+      record_seq[take_half] <= fire_seq;
+      record_tag[take_half] <= fire_tag;
+      record_keep[take_half] <= fire_keep;
+      record_gate_start[take_half] <= fire_gate_start;
+      record_gate_blocks[take_half] <= fire_gate_blocks;
+      record_step[take_half] <= fire_step;
     end
   end
 
@@ -233,19 +259,19 @@ module fmc_half_control
     end else begin
       start <= start_next;
       start_half <= compress_half_next;
-      sts_free <= progress_next[0].state == FREE || progress_next[1].state == FREE;
+      sts_free <= state_next[0] == FREE || state_next[1] == FREE;
       sts_empty <= empty_next;
     end
   end
 
-  assign start_keep = settings[start_half].keep;
-  assign start_blocks = settings[start_half].gate_blocks;
-  assign start_step = settings[start_half].step;
-  assign start_tx = settings[start_half].tx;
-  assign start_seq = settings[start_half].seq;
-  assign start_tag = settings[start_half].tag;
-  assign start_firings = progress[start_half].firings;
-  assign start_saturated = progress[start_half].saturated;
-  assign start_early = progress[start_half].early;
+  assign start_keep = record_keep[start_half];
+  assign start_blocks = record_gate_blocks[start_half];
+  assign start_step = record_step[start_half];
+  assign start_tx = record_tx[start_half];
+  assign start_seq = record_seq[start_half];
+  assign start_tag = record_tag[start_half];
+  assign start_firings = firings[start_half];
+  assign start_saturated = saturation[start_half];
+  assign start_early = early[start_half];
 
 endmodule

@@ -39,6 +39,17 @@ module fmc_group_tb;
   localparam int CREDITS = 4;
   localparam int MEASURE_LIMIT = 64;
   localparam int DRAIN_LIMIT = 5000;
+  localparam int SETTLE_CYCLES = 40;
+
+  // Fire timing and expectation bits
+  localparam int WAIT_LANE_RESET_START = 27;
+  localparam int WAIT_LANE_RESET_END = 28;
+  localparam int WAIT_CORE_RESET_END = 29;
+  localparam int WAIT_DURING_GATE = 30;
+  localparam int WAIT_FREE = 31;
+  localparam int EXPECT_IGNORED = 7;
+  localparam int CHECK_HELD = 8;
+  localparam int CHECK_OPEN = 9;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -251,16 +262,35 @@ module fmc_group_tb;
   longint measure_start [MEASURE_LIMIT];
   int lane_resets_active = 0;
 
+  // Cycle counts at the last reset edges
+  longint core_rise_cycle = 0;
+  longint lane_fall_cycle = 0;
+  longint lane_rise_cycle = 0;
+  longint settle_until = 0;
+
   // Assert the lane reset at a phase after a lane edge
   task automatic lane_reset_pulse(input int phase_ps, input int length);
     lane_resets_active = lane_resets_active + 1;
     #(real'(phase_ps) / 1000.0);
+    lane_fall_cycle = cycle;
     lane_rst_n = 1'b0;
     $display("lane reset asserted at cycle %0d for %0d lane cycles", cycle, length);
     repeat (length) @(posedge lane_clk);
     #(real'(phase_ps) / 1000.0);
+    lane_rise_cycle = cycle;
+    settle_until = cycle + SETTLE_CYCLES;
     lane_rst_n = 1'b1;
     lane_resets_active = lane_resets_active - 1;
+  endtask
+
+  // Start a lane reset and go on with the scenario
+  task automatic lane_reset_background(input int phase_ps, input int length);
+    fork
+      begin
+        @(posedge lane_clk);
+        lane_reset_pulse(phase_ps, length);
+      end
+    join_none
   endtask
 
   // Drive one lane word per lane cycle
@@ -440,6 +470,7 @@ module fmc_group_tb;
   longint credit_hold_until = 0;
   int outstanding = 0;
   int reset_cycles = 0;
+  bit reset_midway = 1'b0;
 
   always @(posedge core_clk) begin
     grp_ready <= 1'b0;
@@ -449,6 +480,14 @@ module fmc_group_tb;
       outstanding = 0;
       reset_cycles = reset_cycles + 1;
       if (reset_cycles > 2 && grp_valid === 1'b1) fail("grp_valid is high during the core reset");
+
+      // Check that a reset during the run clears the outputs at once, because it is asserted asynchronously
+      if (reset_midway && {grp_valid, sts_open, sts_aligned, sts_abandon, sts_loss, sts_lane_reset, sts_overflow,
+                           sts_empty} !== 8'd0) begin
+        fail($sformatf("outputs grp_valid, sts_open, sts_aligned and the status pulses are %b in the core reset",
+                       {grp_valid, sts_open, sts_aligned, sts_abandon, sts_loss, sts_lane_reset, sts_overflow,
+                        sts_empty}));
+      end
     end else if (loaded) begin
       reset_cycles = 0;
       if (grp_valid) begin
@@ -562,6 +601,13 @@ module fmc_group_tb;
   int window_step = -1;
   bit window_open = 1'b0;
 
+  // Check that an ignored fire opens no firing
+  always @(posedge core_clk) begin
+    if (window_open && window_expect[EXPECT_IGNORED] && core_rst_n && sts_open !== 1'b0) begin
+      fail($sformatf("step %0d: sts_open rose after a fire that must be ignored", window_step));
+    end
+  end
+
   task automatic close_window();
     int abandons;
     int losses;
@@ -626,6 +672,15 @@ module fmc_group_tb;
     ctl_step <= 8'(next_random(noise_random));
   endtask
 
+  // Wait until a transfer driven now is sampled at the given edge after a reset edge
+  task automatic wait_edge(input string what, input longint event_cycle, input int edge_number, input int step);
+    if (cycle > event_cycle + edge_number - 1) begin
+      fail($sformatf("step %0d: edge %0d after the %s is already past", step, edge_number, what));
+    end
+    while (cycle < event_cycle + edge_number - 1) @(negedge core_clk);
+    $display("cycle %0d: step %0d fire sampled at edge %0d after the %s", cycle, step, edge_number, what);
+  endtask
+
   // Issue one fire with its lane A-scan
   longint last_fire_cycle = 0;
 
@@ -642,24 +697,50 @@ module fmc_group_tb;
     gap = int'(wait_word[23:0]);
     expect_bits = int'(steps[base + 13]);
 
-    // Wait for the previous gate and A-scan to end
-    if (wait_word[30] == 1'b0 && wait_word[29] == 1'b0) begin
-      repeat (4) @(posedge core_clk);
-      wait_status("end of the open firing (sts_open low)", 0, 1'b0, 20000);
-      count = 0;
-      while (lane_state != LANE_FILLER || idle_words < 10) begin
-        @(posedge core_clk);
-        count = count + 1;
-        if (count > 40000) fail("lane A-scan did not end");
-      end
-    end
-    if (wait_word[31]) wait_status("sts_free", 1, 1'b1, 40000);
-    while (cycle - last_fire_cycle < longint'(gap)) @(posedge core_clk);
-    fire_pending = 1'b1;
-    if (wait_word[29] == 1'b0) repeat (3) @(posedge core_clk);
-    if (expect_bits[5] && sts_free !== 1'b1) fail($sformatf("step %0d: sts_free is low at a first fire", step));
+    // Time the fire from a reset edge
+    if (wait_word[WAIT_CORE_RESET_END]) begin
+      fire_pending = 1'b1;
+      wait_edge("core reset release", core_rise_cycle, gap, step);
+    end else if (wait_word[WAIT_LANE_RESET_START]) begin
+      fire_pending = 1'b1;
+      wait (lane_rst_n === 1'b0);
+      wait_edge("lane reset assertion", lane_fall_cycle, gap, step);
+    end else if (wait_word[WAIT_LANE_RESET_END]) begin
+      fire_pending = 1'b1;
+      wait (lane_resets_active == 0);
+      wait_edge("lane reset release", lane_rise_cycle, gap, step);
+    end else begin
 
-    // Issue the fire
+      // Wait for the previous gate and A-scan to end
+      if (wait_word[WAIT_DURING_GATE] == 1'b0) begin
+        repeat (4) @(posedge core_clk);
+        wait_status("end of the open firing (sts_open low)", 0, 1'b0, 20000);
+        count = 0;
+        while (lane_state != LANE_FILLER || idle_words < 10) begin
+          @(posedge core_clk);
+          count = count + 1;
+          if (count > 40000) fail("lane A-scan did not end");
+        end
+      end
+      if (wait_word[WAIT_FREE]) wait_status("sts_free", 1, 1'b1, 40000);
+      while (cycle - last_fire_cycle < longint'(gap)) @(posedge core_clk);
+
+      // Keep clear of the lane buffer's reset handshake, which abandons a fire
+      while (cycle < settle_until) @(posedge core_clk);
+      fire_pending = 1'b1;
+      repeat (3) @(posedge core_clk);
+      @(negedge core_clk);
+    end
+    if (expect_bits[5] && sts_free !== 1'b1) fail($sformatf("step %0d: sts_free is low at a first fire", step));
+    if (expect_bits[CHECK_HELD] && (sts_open !== 1'b1 || sts_aligned !== 1'b1)) begin
+      fail($sformatf("step %0d: the fire must meet a held firing", step));
+    end
+    if (expect_bits[CHECK_OPEN] && (sts_open !== 1'b1 || sts_aligned !== 1'b0)) begin
+      fail($sformatf("step %0d: the fire must meet an armed or released firing", step));
+    end
+
+    // Issue the fire between two edges and hold it over one rising edge.
+    // Driving it on the rising edge races the design's flops in Verilator.
     $display("cycle %0d: step %0d fire (first %0d, last %0d, sequence %0d)", cycle, step, flags[0], flags[1],
              steps[base + 2][15:0]);
     open_window(step, expect_bits);
@@ -698,6 +779,7 @@ module fmc_group_tb;
     control_request <= control_request + 1;
     lane_request = lane_request + 1;
     @(posedge core_clk);
+    @(negedge core_clk);
     fire_pending = 1'b0;
     ctl_fire <= 1'b0;
     drive_noise();
@@ -727,10 +809,16 @@ module fmc_group_tb;
     end
     #(real'(phase) / 1000.0);
     core_rst_n = 1'b0;
+    reset_midway = 1'b1;
     $display("core reset asserted at cycle %0d for %0d cycles", cycle, length);
     repeat (length) @(posedge core_clk);
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+
+    // Release between two edges, so that the edges after the rise count without a race
+    #(period_ns * (0.1 + 0.3 * real'(phase % 1000) / 1000.0));
+    core_rise_cycle = cycle;
+    settle_until = cycle + SETTLE_CYCLES;
+    core_rst_n = 1'b1;
     while (lane_resets_active != 0) @(posedge core_clk);
   endtask
 
@@ -747,7 +835,8 @@ module fmc_group_tb;
     repeat (20) @(posedge core_clk);
     lane_rst_n = 1'b1;
     repeat (4) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     repeat (60) @(posedge core_clk);
 
     step = 1;
@@ -774,8 +863,12 @@ module fmc_group_tb;
           do_core_reset(step);
         end
         OP_LANE_RESET: begin
-          @(posedge lane_clk);
-          lane_reset_pulse(int'(steps[base + 2]), int'(steps[base + 1]));
+          if (steps[base + 3] != 0) begin
+            lane_reset_background(int'(steps[base + 2]), int'(steps[base + 1]));
+          end else begin
+            @(posedge lane_clk);
+            lane_reset_pulse(int'(steps[base + 2]), int'(steps[base + 1]));
+          end
         end
         OP_CREDIT_HOLD: begin
           $display("cycle %0d: credits withheld for %0d cycles", cycle, steps[base + 1]);

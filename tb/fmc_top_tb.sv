@@ -29,7 +29,7 @@ module fmc_top_tb;
   localparam logic [7:0] OP_WRITE = 8'h20;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_OVERLAP = 8'h22;
-  localparam logic [7:0] OP_TRY_WRITE = 8'h23;
+  localparam logic [7:0] OP_AFTER_RESET = 8'h23;
   localparam logic [7:0] OP_FRAME_COUNT = 8'h24;
   localparam logic [7:0] OP_READY = 8'h30;
   localparam logic [7:0] OP_CORE_RESET = 8'h40;
@@ -163,6 +163,7 @@ module fmc_top_tb;
   int watchdog_cycles = 200000;
   bit setup_done = 1'b0;
   logic [31:0] core_random_state;
+  logic [31:0] idle_random_state = 32'h2545_F491;
 
   // Bench state
   bit stopped = 1'b0;
@@ -173,12 +174,13 @@ module fmc_top_tb;
   logic [7:0] ready_mode = READY_HIGH;
   logic [7:0] ready_chance = 8'd128;
   int mark_cycle = 0;
+  int core_rise_cycle = 0;
 
   // Register handshake state
   int ack_expected_cycle = -1;
-  bit ack_may_be_ignored = 1'b0;
   bit ack_received = 1'b0;
   bit ack_was_write = 1'b0;
+  logic [7:0] ack_address = 8'd0;
   logic [31:0] ack_data = 32'd0;
 
   // Lane requests and drivers
@@ -707,8 +709,8 @@ module fmc_top_tb;
         if (ack_was_write && (reg_rdata != 32'd0)) begin
           fail($sformatf("reg_rdata 0x%08h with a write acknowledge", reg_rdata));
         end
-      end else if ((cycle == ack_expected_cycle) && !ack_may_be_ignored) begin
-        fail($sformatf("no reg_ack two cycles after the request to address 0x%02h", reg_addr));
+      end else if (cycle == ack_expected_cycle) begin
+        fail($sformatf("no reg_ack two cycles after the request to address 0x%02h", ack_address));
       end
     end
   end
@@ -720,39 +722,45 @@ module fmc_top_tb;
     end
   end
 
+  // Drive the fire and register lines with noise while no strobe or request is up
+  task automatic drive_idle_lines();
+    idle_random_state = next_random(idle_random_state);
+    fire_tx = idle_random_state[3:0];
+    fire_avg = idle_random_state[7:4];
+    reg_write = idle_random_state[8];
+    reg_addr = idle_random_state[23:16];
+    idle_random_state = next_random(idle_random_state);
+    reg_wdata = idle_random_state;
+  endtask
+
   // Register access, one request
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
-                                 input bit may_be_ignored, output logic [31:0] read_data, output bit acked);
+                                 output logic [31:0] read_data);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     ack_expected_cycle = cycle + 2;
-    ack_may_be_ignored = may_be_ignored;
     ack_received = 1'b0;
     ack_was_write = write;
+    ack_address = address;
     @(negedge core_clk);
     reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_wdata = 32'd0;
+    drive_idle_lines();
 
     // Read the monitor's record one cycle after the acknowledge
     @(negedge core_clk);
     @(negedge core_clk);
-    acked = ack_received;
     read_data = ack_data;
-    ack_may_be_ignored = 1'b0;
   endtask
 
   task automatic register_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
-    bit acked;
-    register_access(1'b1, address, data, 1'b0, unused, acked);
+    register_access(1'b1, address, data, unused);
   endtask
 
   task automatic register_read(input logic [7:0] address, output logic [31:0] data);
-    bit acked;
-    register_access(1'b0, address, 32'd0, 1'b0, data, acked);
+    register_access(1'b0, address, 32'd0, data);
   endtask
 
   // Resets at their minimum length, asserted between clock edges
@@ -807,6 +815,7 @@ module fmc_top_tb;
       if (release_at[next] > now) #(release_at[next] - now);
       if (next == 4) begin
         core_rst_n = 1'b1;
+        core_rise_cycle = cycle;
       end else begin
         lane_rst_n[next] = 1'b1;
       end
@@ -814,6 +823,32 @@ module fmc_top_tb;
     end
     $display("[%0d] reset released", cycle);
     @(negedge core_clk);
+  endtask
+
+  // A strobe and a write at the second edge after core_rst_n rises, which must be
+  // ignored, and a write at the third edge, which must be taken
+  task automatic after_reset(input logic [7:0] address, input logic [31:0] early, input logic [31:0] late,
+                             input bit strobe);
+    if (cycle > core_rise_cycle + 1) fail("the second edge after the core reset is already past");
+    while (cycle < core_rise_cycle + 1) @(negedge core_clk);
+    fire_strobe = strobe;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = early;
+    ack_expected_cycle = cycle + 3;
+    ack_received = 1'b0;
+    ack_was_write = 1'b1;
+    ack_address = address;
+    @(negedge core_clk);
+    fire_strobe = 1'b0;
+    reg_wdata = late;
+    @(negedge core_clk);
+    reg_req = 1'b0;
+    drive_idle_lines();
+    repeat (2) @(negedge core_clk);
+    if (!ack_received) fail("the write at the third edge after the core reset was not acknowledged");
+    $display("[%0d] transfers at the second edge after the core reset ignored, write at the third taken", cycle);
   endtask
 
   // Drive random inputs before the first reset
@@ -1031,6 +1066,7 @@ module fmc_top_tb;
           fire_avg = command[3:0];
           @(negedge core_clk);
           fire_strobe = 1'b0;
+          drive_idle_lines();
         end
 
         OP_WRITE: begin
@@ -1063,35 +1099,24 @@ module fmc_top_tb;
           reg_addr = command[47:40];
           reg_wdata = command[31:0];
           ack_expected_cycle = cycle + 2;
-          ack_may_be_ignored = 1'b0;
-          ack_received = 1'b0;
+                ack_received = 1'b0;
           ack_was_write = 1'b1;
+          ack_address = command[47:40];
           @(negedge core_clk);
           reg_wdata = second[31:0];
           @(negedge core_clk);
           reg_req = 1'b0;
-          reg_write = 1'b0;
-          reg_wdata = 32'd0;
+          drive_idle_lines();
           repeat (4) @(negedge core_clk);
           if (!ack_received) fail("overlapped request was not acknowledged");
           $display("[%0d] second request while one was outstanding: one acknowledge", cycle);
         end
 
-        OP_TRY_WRITE: begin
-          logic [63:0] readback;
-          logic [31:0] value;
-          logic [31:0] unused;
-          bit acked;
-          readback = script[position];
+        OP_AFTER_RESET: begin
+          logic [63:0] late;
+          late = script[position];
           position++;
-          register_access(1'b1, command[47:40], command[31:0], 1'b1, unused, acked);
-          register_read(command[47:40], value);
-          if (value != (acked ? readback[63:32] : readback[31:0])) begin
-            fail($sformatf("register 0x%02h reads 0x%08h after a write that was %s", command[47:40], value,
-                           acked ? "acknowledged" : "ignored"));
-          end
-          $display("[%0d] write in the first cycle after reset was %s", cycle, acked ? "taken" : "ignored");
-          if (!acked) register_write(command[47:40], command[31:0]);
+          after_reset(command[47:40], command[31:0], late[31:0], command[32]);
         end
 
         OP_FRAME_COUNT: begin
