@@ -90,7 +90,11 @@ in order, from the gap bit of the word that follows it:
 * A gap read at any other time raises ``sts_overflow`` for the lane.
 
 While a firing is held, a core-side fill of 14 words or more (the high-water
-mark) also abandons the firing as a loss, before a word can be dropped.
+mark) abandons the firing as a loss, without waiting for a lost word to reach
+the head. The lane side learns of the freed entries only through its
+synchronizer, 4 to 5 lane words later, so a streaming lane still drops a word
+after such an abandon. That word lies outside any firing and raises
+``sts_overflow``, and no sum is affected.
 
 Deskew range
 ~~~~~~~~~~~~
