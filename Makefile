@@ -45,3 +45,4 @@ group-gate-faults: group-place
 
 # Test command of the README
 ci: bench group-gate group-gate-faults early-group group-check
+include flow/fmc_group_back.mk

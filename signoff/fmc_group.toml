@@ -62,3 +62,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are stitched in the flow after synthesis"
+
+# Clock-domain crossings of the lane buffer and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer.write_gray", "u_lane_buffer.read_gray"]
+reason = "Gray write and read pointers of the lane buffer, each through a two-flop synchronizer and bounded to 8.0 ns (specification, Lane buffer and Gray pointer buses)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer.lane_running", "u_lane_buffer.stopped"]
+reason = "running and stop flags of the lane reset handshake, each through a two-flop synchronizer (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_buffer.g_entry*.entry_data"]
+reason = "lane buffer words, read on core_clk only after the synchronized write pointer has passed the entry, at least one core cycle after the write (specification, Lane buffer)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the partition's own reset synchronizers (specification, Clocks resets and test)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode holds every reset synchronizer output inactive, so the reset ports reach only the synchronizers themselves"

@@ -1,0 +1,266 @@
+Partition flow
+==============
+
+The partition ``fmc_group`` is synthesized by OpenROAD-flow-scripts and then
+taken through the project's own OpenROAD stages. Each stage reads the
+database of the stage before it from ``build/fmc_group/results`` and writes
+its own, so you can open, inspect and rerun any one of them on its own.
+
+Running the flow
+----------------
+
+You build the placed partition from the project root with
+``make group-place``. Every target below also builds the stages it depends
+on. The scripts are in ``flow/scripts``, and every setting is in
+``flow/fmc_group/config.mk``, grouped by stage.
+
+=====================  =======================  =======================  ============================================
+Target                 Script                   Result                   Contents
+=====================  =======================  =======================  ============================================
+``group-synth``        stock synthesis          ``1_synth.v``            mapped netlist, SRAMs as black boxes
+``group-floorplan``    ``floorplan.tcl``        ``2_1_floorplan.odb``    outline, rows and tracks, no ABC buffers
+``group-macros``       ``macros.tcl``           ``2_2_macros.odb``       SRAM column, cut rows, channel blockage
+``group-pins``         ``pins.tcl``             ``2_3_pins.odb``         ports on the north and south edges
+``group-pdn``          ``pdn.tcl``              ``2_4_pdn.odb``          power grid
+``group-place``        ``place.tcl``            ``3_place.odb``          placed and repaired for setup
+``group-check``        ``check_floorplan.tcl``  none                     the floorplan rules below
+``group-picture``      ``picture.tcl``          ``3_place.png``          picture of the placed partition
+=====================  =======================  =======================  ============================================
+
+Logs go to ``build/fmc_group/logs`` and reports to ``build/fmc_group/reports``.
+The placement stage writes ``3_place_summary.rpt`` (outline, cell count,
+utilization, slack per clock) and ``3_place_paths.rpt`` (the five worst paths
+of each clock at the slow corner). Every stage reads both corners, so repair
+sees the SRAM's own views at slow and at fast.
+
+Rerunning a stage
+~~~~~~~~~~~~~~~~~
+
+Each stage keeps a stamp in ``build/fmc_group/stamps``. The stamp is a hash of
+the stage's script, the SDC, the values of the settings that the stage reads
+and the stamp of the stage before it. A stage runs again only when that hash
+changes, so file dates play no part. An RTL edit reruns everything, while a
+change to ``pins.tcl`` reruns only pins, grid and placement. A change to a
+placement setting such as ``PLACE_DENSITY`` leaves synthesis and the
+floorplan alone.
+
+To force one stage, delete its stamp and make its target. To start over, run
+``make group-clean``.
+
+Outline
+-------
+
+The partition is sized from its standard-cell area at 52% utilization.
+Utilization is the standard-cell area, without fill or decap, over the core
+area less the SRAM footprints. The SRAM column sets the core height, and the
+width follows from the area. ``floorplan.tcl`` does this sum on every run and
+prints it, so the outline follows the RTL.
+
+The cell area that enters the sum is the synthesized area without the ABC
+buffers, grown by ``PLACE_GROWTH`` (1.12). The growth covers the tie cells,
+one for each tied pin, and the buffers that repair adds. Every flop without a
+reset ties its reset pin high, and the SRAMs' BIST and mask pins are tied, so
+the ties alone are about 6% of the area.
+
+=====================  ==================  =======================================
+Quantity               Value               Derivation
+=====================  ==================  =======================================
+synthesized cells      307,399 um2         18,488 cells, without ABC buffers
+placed cells           344,287 um2         307,399 x 1.12
+free core area         662,090 um2         344,287 / 0.52
+SRAM footprints        1,056,669 um2       4 x 685.49 x 385.37
+SRAM column height     1,721.48 um         4 x 385.37 + 2 x 80 + 20
+core height            1,723.68 um         456 rows of 3.78 um
+core width             997.44 um           (662,090 + 1,056,669) / 1,723.68,
+                                           rounded up to 2,078 sites of 0.48 um
+logic column width     311.95 um           997.44 - 685.49
+outline                1,007.04 x          core with 4.8 um (ten sites) at each
+                       1,738.80 um         side and 7.56 um (two rows) at the
+                                           top and bottom
+=====================  ==================  =======================================
+
+Rows must start a whole number of rows above the die edge, so the vertical
+margin is two rows rather than the 4.8 um of the sides. Each further
+10,000 um2 of synthesized cells widens the logic column by 12.5 um.
+
+Floorplan
+---------
+
+SRAM column
+~~~~~~~~~~~
+
+``macros.tcl`` finds the four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` instances
+by their master and sorts their instance paths, which puts channel 0 at the
+south. The column stands flush with the west edge of the core. No SRAM is
+rotated. SRAM0 and SRAM2 are mirrored (MX), so that their pins face up, and
+each pair faces a pin band that holds its accumulators.
+
+======  ==========  ===========  ==================================
+SRAM    Orient      Pins         Neighbour on the pin side
+======  ==========  ===========  ==================================
+SRAM0   MX          up           band A (80 um)
+SRAM1   R0          down         band A
+SRAM2   MX          up           band B (80 um)
+SRAM3   R0          down         band B
+======  ==========  ===========  ==================================
+
+SRAM1 and SRAM2 meet back to back across a 20 um channel. A placement
+blockage covers that channel, because cells there could reach the logic only
+sideways. Rows are cut under each SRAM with a 4 um halo (``MACRO_HALO``),
+which keeps cells off the pins and leaves room for the pin escapes.
+
+Logic column and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The logic column is the core east of the SRAM column. The SRAMs block
+Metal1 to Metal4, so every pin lies above or below the logic column, on
+Metal4 tracks and evenly spread. The south edge has the lane pins, with
+``lane_clk`` in the middle, and ``scan_in[2]`` and ``scan_out[2]`` of the lane
+chain. The north edge has ``ctl_*``, ``sts_*``, ``grp_*``, the core reset, the
+other scan and test pins and ``core_clk`` in the middle.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows and reach TopMetal1 straps (2.2 um every
+75.6 um) through via stacks. The TopMetal1 straps are the partition's supply
+pins, and the top joins them from TopMetal2. The SRAMs' supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4, out of reach of
+the cell grid. A Metal5 grid over each SRAM (2 um every 20 um) crosses all of
+them and joins TopMetal1 above. Metal5 carries no supply in the logic column,
+since straps there would block the via stacks from the rails. Signals use
+Metal2 to Metal5.
+
+Constraints
+-----------
+
+Each mode has its own SDC in ``sdc/``, and the flow reads the functional one.
+
+=========  ==========================  ==================================================
+Mode       File                        Clocks and case analysis
+=========  ==========================  ==================================================
+func       ``fmc_group.func.sdc``      ``core_clk`` 10 ns, ``lane_clk`` 20 ns,
+                                       ``test_mode`` = 0, ``scan_en`` = 0
+shift      ``fmc_group.shift.sdc``     ``scan_clk`` 50 ns, ``test_mode`` = 1,
+                                       ``scan_en`` = 1
+=========  ==========================  ==================================================
+
+Both modes derate cells and nets by 5% early and late, drive every input with
+``sg13g2_buf_2`` and load every output with 20 fF. Core port delays count
+from the mean clock arrival at the port registers (``at_mean_arrival``), so
+they follow the clock tree once it is built.
+
+=================================  ======  ==========  ======================
+Ports                              Mode    Delay (ns)  Against
+=================================  ======  ==========  ======================
+``ctl_*``, ``grp_ready``           func    0 to 6.0    mean ``core_clk``
+``sts_*``, ``grp_*`` outputs       func    0 to 6.0    mean ``core_clk``
+``lane_word``, ``lane_mark``,      func    1.0 to 9.0  ``lane_clk`` at the pin
+``lane_valid``
+data and scan ports                shift   0 to 30.0   mean ``scan_clk``
+=================================  ======  ==========  ======================
+
+The core ports split the period 60% outside and 40% inside the partition.
+The two clocks are asynchronous, and every crossing keeps a bound of 8.0 ns
+(``set_max_delay -ignore_clock_latency``) with its hold check dropped. The
+crossings are the Gray pointers and the running and stop flags into the
+first stage of their synchronizers, the lane buffer storage into the core
+side, and the two reset ports into their reset synchronizers.
+
+Floorplan rules
+---------------
+
+``make group-check`` runs ``scripts/check_floorplan.tcl`` on the placed
+database and the settings file. It prints one line for each rule and exits
+with an error when any rule fails. Set ``CHECK_DB`` to check another
+database.
+
+=========================  ===================================================
+Rule                       Holds when
+=========================  ===================================================
+signal layers              the flow routes on Metal2 to Metal5
+clock tree leaves          ``CTS_CLUSTER_SIZE`` is 8 or less
+placed                     every instance is placed
+SRAM column                four SRAMs in channel order from the south, MX, R0,
+                           MX, R0, fixed and flush with the west edge, with
+                           gaps of 80, 20 and 80 um
+keep-outs                  no cell lies within the halo of an SRAM or in the
+                           channel, and a blockage covers the channel
+pin sides                  lane pins and the lane chain on the south edge,
+                           all others on the north edge, all within the
+                           logic column, signals on Metal2 to Metal5 and
+                           supplies on TopMetal1
+signal wires               no signal wire above Metal5
+utilization                52% with 2 points either way
+=========================  ===================================================
+
+Later stages
+------------
+
+The clock tree and routing stages follow placement, and they rely on these
+settings in the configuration.
+
+* ``CTS_CLUSTER_SIZE`` is 8 and ``CTS_BUF_DISTANCE`` is 100 um, because the
+  kit's fanout limit of 8 binds the tree too.
+* ``SKIP_CTS_REPAIR_TIMING`` is 1. After the tree, the stage must set
+  ``::clock_tree_built`` to 1, read the functional SDC again under a path
+  of its own (the stock ``SDC_FILE`` is unset by then), and only then repair
+  timing and legalize. The port delays then count from the built tree.
+* Global routing should reduce Metal2 by 0.65, Metal3 by 0.5 and the layers
+  above by 0.15, and take its experiments at global route.
+* The abstract is written one corner to a session, since a session with
+  several corners gives the fast view the slow clock-to-output.
+
+Placed results
+--------------
+
+These figures come from the RTL with predictor order 2, at the slow corner
+with 5% derates and the specified uncertainty. Clocks are still ideal, and
+nothing has been routed.
+
+=====================  ==========================================
+Figure                 Value
+=====================  ==========================================
+synthesized cells      18,488 without ABC buffers
+placed cells           23,599 (344,616 um2)
+outline                1,007.04 x 1,738.80 um
+utilization            52.0%
+``core_clk`` WNS, TNS  +1.40 ns, 0 ns
+``lane_clk`` WNS, TNS  +5.66 ns, 0 ns
+=====================  ==========================================
+
+The worst ``core_clk`` path is the SRAM read into the read data registers
+(7.80 ns of the 8.08 ns arrival is the SRAM itself), followed by the
+synchronized write pointer through the lane buffer's fill and the gate
+reader into the accumulators (28 stages, 8.01 ns). The worst ``lane_clk``
+figure is the 8.0 ns bound on ``core_rst_n``, and the worst lane register
+path has 9.9 ns to spare.
+
+Block flow
+----------
+
+``flow/fmc_top.mk`` takes the block through the same stages, and each of its
+targets first brings the partition's abstract up to date with
+``group-abstract``. Until the partition is routed, that abstract comes from
+the placed partition, so every timing figure of the block is an estimate.
+
+=====================  =========================  =====================================
+Target                 Script                     Contents
+=====================  =========================  =====================================
+``top-synth``          stock synthesis            partitions and FIFO SRAMs as black
+                                                  boxes
+``top-floorplan``      ``top_floorplan.tcl``      outline, partition row, FIFO SRAMs,
+                                                  channel blockages
+``top-pins``           ``top_pins.tcl``           lane pins under the partition pins,
+                                                  frame pins north, the rest west
+``top-pdn``            ``top_pdn.tcl``            TopMetal1 and TopMetal2 grid, joined
+                                                  to the partitions' TopMetal1 pins
+``top-place``          ``place.tcl``              placed and repaired for setup
+=====================  =========================  =====================================
+
+The outline follows from the partition's abstract. The row is four
+partitions with three channels of 39.84 um (the 40 um limit rounded down to
+the track pitch) and 40.32 um at each end, and the strip above it is 330 um.
+The partitions stand 40 um above the south edge, and the FIFO SRAMs sit on
+either side of the die centre with 80 um between them, pins facing south.
+With the present partition the die is 4,228.32 x 2,109.24 um.

@@ -1,0 +1,99 @@
+# Block fmc_top flow targets
+
+TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture
+
+ifndef TOP_STAGE_MAKE
+
+# Run every target in a make of its own, so that the block's settings stay
+# out of the Makefile that includes this file. The partition's abstract
+# comes first, from a make that never sees those settings.
+.PHONY: $(TOP_TARGETS) top-clean
+$(TOP_TARGETS):
+	@$(MAKE) --no-print-directory -f flow/fmc_group.mk group-abstract
+	@$(MAKE) --no-print-directory -f flow/fmc_top.mk TOP_STAGE_MAKE=1 $@
+
+top-clean:
+	rm -rf build/fmc_top
+
+else
+
+SHELL := /bin/bash
+TOP_CONFIG := $(abspath flow/fmc_top/config.mk)
+include $(TOP_CONFIG)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+export TOP_BUILD ?= $(abspath build/fmc_top)
+export RESULTS_DIR = $(TOP_BUILD)/results
+export REPORTS_DIR = $(TOP_BUILD)/reports
+export LOG_DIR = $(TOP_BUILD)/logs
+export OBJECTS_DIR = $(TOP_BUILD)/objects
+export FLOW_SCRIPTS = $(abspath flow/scripts)
+STAMPS = $(TOP_BUILD)/stamps
+
+TOP_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+  LOG_DIR=$(LOG_DIR) OBJECTS_DIR=$(OBJECTS_DIR)
+
+# Run a stage only when its inputs changed
+# Arguments: stage name, input files, settings it reads, previous stage,
+# database written, command. The stamp holds a hash of the input files'
+# names and contents, the settings' values and the previous stage's stamp.
+define top_stage
+	@mkdir -p $(STAMPS) $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	@hash=$$( { echo $(2); echo "$(foreach name,$(3),$(name)=$($(name)))"; \
+	  cat $(2) $(if $(4),$(STAMPS)/$(4)); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(5) ]; then \
+	  echo "[$(1)] inputs unchanged, $(notdir $(5)) kept"; \
+	else \
+	  echo "[$(1)] running"; \
+	  rm -f $(STAMPS)/$(1); \
+	  ( $(6) ) || exit 1; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# Inputs and settings of each stage
+GROUP_VIEW_FILES = $(GROUP_VIEWS)/fmc_group.lef $(GROUP_VIEWS)/fmc_group_slow.lib \
+  $(GROUP_VIEWS)/fmc_group_typ.lib $(GROUP_VIEWS)/fmc_group_fast.lib
+LIBRARY_SETTINGS = PLATFORM CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS
+SYNTH_INPUTS = $(TOP_DESIGN) $(VERILOG_FILES) $(GROUP_VIEW_FILES)
+SYNTH_SETTINGS = DESIGN_NAME $(LIBRARY_SETTINGS) ADDITIONAL_LIBS SYNTH_HDL_FRONTEND ABC_AREA \
+  ABC_CLOCK_PERIOD_IN_PS SYNTH_REPEATABLE_BUILD
+STAGE_INPUTS = $(SDC_FILE) $(FLOW_SCRIPTS)/setup.tcl $(GROUP_VIEW_FILES)
+FLOORPLAN_SETTINGS = $(LIBRARY_SETTINGS) REMOVE_ABC_BUFFERS PARTITION_OFFSET PARTITION_CHANNEL \
+  TOP_STRIP FIFO_GAP MACRO_HALO CORE_MARGIN
+PLACE_SETTINGS = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT
+
+.PHONY: $(TOP_TARGETS)
+
+top-synth:
+	$(call top_stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),,$(RESULTS_DIR)/1_synth.v,\
+	  rm -f $(RESULTS_DIR)/1_* && \
+	  $(TOP_ORFS) synth && \
+	  cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.v)
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_floorplan.tcl,$(FLOORPLAN_SETTINGS),synth,$(RESULTS_DIR)/2_2_macros.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/2_2_floorplan.log $(FLOW_SCRIPTS)/top_floorplan.tcl)
+
+top-pins: top-floorplan
+	$(call top_stage,pins,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_pins.tcl,,floorplan,$(RESULTS_DIR)/2_3_pins.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/2_3_pins.log $(FLOW_SCRIPTS)/top_pins.tcl)
+
+top-pdn: top-pins
+	$(call top_stage,pdn,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_pdn.tcl,,pins,$(RESULTS_DIR)/2_4_pdn.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/2_4_pdn.log $(FLOW_SCRIPTS)/top_pdn.tcl)
+
+top-place: top-pdn
+	$(call top_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl)
+
+# Draw the placed block
+top-picture: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+
+endif
