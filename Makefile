@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 all: group-place
 
 include flow/fmc_group.mk
+include flow/fmc_top.mk
 
 # Regenerate the bench vectors from the reference model
 cases:
@@ -18,16 +19,16 @@ cases:
 bench: bench-group bench-top
 
 bench-group:
-	signoff run signoff/fmc_group.toml --only lock,design,bench --out build/ci/group-bench
+	signoff run signoff/fmc_group.toml --only lock,design,bench,mutants --out build/ci/group-bench
 
 bench-top:
-	signoff run signoff/fmc_top.toml --only lock,design,bench --out build/ci/top-bench
+	signoff run signoff/fmc_top.toml --only lock,design,bench,mutants --out build/ci/top-bench
 
 # Constraints against the limits before routing
 early-group: group-place
 	signoff run signoff/fmc_group.toml --early build/fmc_group/results/3_place.odb --out build/ci/group-early
 
-early-top:
+early-top: group-abstract top-synth
 	signoff run signoff/fmc_top.toml --early build/fmc_top/results/1_synth.v --out build/ci/top-early
 
 # Gate the placed partition: constraints, endpoints, macros, supplies
@@ -44,5 +45,5 @@ group-gate-faults: group-place
 	$(GATE_ENV) scripts/test_check_placed.sh
 
 # Test command of the README
-ci: bench group-gate group-gate-faults early-group group-check
+ci: bench group-gate group-gate-faults early-group group-check early-top
 include flow/fmc_group_back.mk

@@ -21,6 +21,13 @@ gds = "build/fmc_group/final.gds"
 lib = { slow = "build/fmc_group/views/fmc_group_slow.lib", typical = "build/fmc_group/views/fmc_group_typ.lib", fast = "build/fmc_group/views/fmc_group_fast.lib" }
 report = "build/signoff/fmc_group/report.json"
 
+# Scan shift: every port against scan_clk, 60% of its period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/fmc_top.func.sdc"]
