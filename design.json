@@ -111,7 +111,8 @@
       "+test=resets",
       "+test=txchange",
       "+test=registers",
-      "+test=cutshort"
+      "+test=cutshort",
+      "+test=phases"
     ]
   },
   "spec": "doc/plan.rst",

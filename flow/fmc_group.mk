@@ -115,5 +115,6 @@ group-check: group-place
 # Without a display, Qt draws off screen.
 group-picture: group-place
 	QT_QPA_PLATFORM=offscreen $(GROUP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+	convert $(REPORTS_DIR)/3_place.png -resize 400x -colors 64 PNG8:runs/fmc_group_place.png
 
 endif

@@ -27,6 +27,7 @@ OP_LANE = 0x10
 OP_FIRE = 0x11
 OP_MEASURE = 0x12
 OP_DRAIN_LIMIT = 0x13
+OP_STOP = 0x14
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_OVERLAP = 0x22
@@ -119,6 +120,11 @@ class Transmit:
         self.busy_until = [0, 0, 0, 0]
         self.scene = None
         self.may_be_empty = False
+
+
+def group_outcomes(outcomes, group):
+    """One group's firing outcomes; a firing may give each group its own (a tuple)."""
+    return [o[group] if isinstance(o, tuple) else o for o in outcomes]
 
 
 class Case:
@@ -367,6 +373,11 @@ class Case:
         timing = firing.timing
         outcome = firing.outcome
         cause = firing.cause
+
+        # A firing that only a stopped lane leaves open must be cut after the other gates end
+        if isinstance(outcome, tuple):
+            outcome = COMPLETE
+            cause = None
         if what == "fire" and event_cycle - firing.fire_cycle <= FIRE_GUARD:
             raise ScenarioError(f"{self.name}: fire at {event_cycle} is within the fire guard")
         if cause == what and outcome == AFTER:
@@ -409,14 +420,18 @@ class Case:
             cycle = max(cycle, transmit.firings[-1].timing["end"])
         transmit.close_cycle = cycle
         outcomes = [f.outcome for f in transmit.firings]
-        empty_options = []
         options = [outcomes]
         if EITHER in outcomes:
             options = [[COMPLETE if o == EITHER else o for o in outcomes],
                        [BEFORE if o == EITHER else o for o in outcomes]]
+
+        # A group's half closes empty when its own firings leave a count of zero
+        group_empty = []
         for option in options:
-            empty_options.append(model.transmit_is_empty(
-                model.Transmit(None, [], option, transmit.programmed)))
+            group_empty.append([model.transmit_is_empty(
+                model.Transmit(None, [], group_outcomes(option, group), transmit.programmed))
+                for group in range(model.GROUPS)])
+        empty_options = [any(groups) for groups in group_empty]
         if all(empty_options):
             self.set_status(EMPTY)
         elif any(empty_options):
@@ -438,7 +453,7 @@ class Case:
         length = settings["blocks"] * model.BLOCK_SAMPLES
         for group in range(model.GROUPS):
             kept = bin(model.keep_mask(transmit.tx, group)).count("1")
-            if kept == 0 or all(empty_options):
+            if kept == 0 or all(groups[group] for groups in group_empty):
                 transmit.busy_until[group] = cycle
                 continue
             begin = max(cycle, self.compressor_free[group])
@@ -454,7 +469,7 @@ class Case:
                                   model.keep_mask(transmit.tx, group), settings["start"],
                                   settings["blocks"], settings["step"])
             group_transmit = model.Transmit(record, [f.words[group] for f in transmit.firings],
-                                            outcomes, transmit.programmed)
+                                            group_outcomes(outcomes, group), transmit.programmed)
             for frame in model.transmit_frames(group_transmit):
                 self.expected.append({
                     "epoch": transmit.epoch,
@@ -471,8 +486,13 @@ class Case:
 
     # Pulse sequencer
     def fire(self, cycle, tx, avg, outcome=COMPLETE, cause=None, skews=(0, 0, 0, 0), nomark=(),
-             measure=False, expect="auto", identical=False):
+             measure=False, expect="auto", identical=False, stops=None):
         """Fire at cycle (None: at once); outcome is what becomes of this firing.
+
+        stops maps a lane to the word index at which its scan stops, so its
+        group stays released until the next fire cuts the firing. A stop
+        past the first gate word pair gives that group ABANDON_AFTER_WRITE
+        and the other groups COMPLETE, and cause must be "fire".
 
         expect is "auto" (the half estimate decides, with margin), "start",
         "drop" (checked against the estimate) or "stalled" (dropped because
@@ -489,6 +509,19 @@ class Case:
         self.last_strobe = absolute
         if min(skews) != 0:
             raise ScenarioError(f"{self.name}: the earliest lane must have skew 0")
+        stops = stops or {}
+        if stops:
+            continuing = self.open is not None and self.open.tx == tx
+            gate = self.open.settings if continuing else self.committed
+            start = gate["start"]
+            length = gate["blocks"] * model.BLOCK_SAMPLES
+            if outcome != COMPLETE or cause != "fire":
+                raise ScenarioError(f"{self.name}: a stopped lane needs outcome COMPLETE and cause fire")
+            for lane, index in stops.items():
+                if not start + 2 <= index < start + length:
+                    raise ScenarioError(f"{self.name}: lane {lane} stops at {index}, outside the gate "
+                                        f"{start}..{start + length - 1} after its first word pair")
+            outcome = tuple(AFTER if lane in stops else COMPLETE for lane in range(model.GROUPS))
 
         first = self.open is None or self.open.tx != tx
         transmit = self.open
@@ -533,6 +566,8 @@ class Case:
             value = (lane << 48) | (scans[lane] << 32) | (skews[lane] << 24)
             value |= (int(lane in nomark) << 16) | (self.bubbles[lane] << 8)
             self.emit(OP_LANE, value)
+        for lane, index in sorted(stops.items()):
+            self.emit(OP_STOP, (lane << 48) | index)
         if measure:
             last_index = settings["start"] + settings["blocks"] * model.BLOCK_SAMPLES - 1
             self.emit(OP_MEASURE, (transmit.sequence << 32) | last_index)
@@ -548,7 +583,10 @@ class Case:
             cause_bits = {"timeout": DESKEW, "loss": LOSS, "lane_reset": LANE_RESET, "fire": FIRE_OPEN,
                           "timeout_or_loss": DESKEW | LOSS, "handshake": LANE_RESET, "core_reset": 0,
                           None: 0}[cause]
-            if outcome in (BEFORE, AFTER):
+            if isinstance(outcome, tuple):
+                self.abandon_count += 1
+                self.set_status(FIRE_OPEN)
+            elif outcome in (BEFORE, AFTER):
                 self.abandon_count += 1
                 if cause == "timeout_or_loss":
                     self.status_any |= cause_bits
@@ -1092,10 +1130,64 @@ def run_cutshort():
         sequence = case.fire(100 + 160 * n, 0, 15)
     case.wait_sequence(sequence)
 
-    # The first firing of the next transmit writes over those sums, so its adds must not count
-    case.text("one firing over the full-scale sums")
-    sequence = case.fire(100, 1, 0)
+    # Fill the other half the same way, so the next transmit finds full-scale sums in either half
+    case.text("sixteen more firings at full scale")
+    case.mark()
+    for n in range(16):
+        sequence = case.fire(100 + 160 * n, 0, 15)
     case.wait_sequence(sequence)
+
+    # The first firing of the next transmit writes over those sums, so its adds must not count.
+    # Transmit 0 keeps every channel, so every accumulator is seen.
+    case.text("one firing over the full-scale sums")
+    sequence = case.fire(100, 0, 0)
+    case.wait_sequence(sequence)
+    finish_case(case)
+    return case
+
+
+def run_phases():
+    case = Case("phases", seed=1212)
+    start_case(case, 0, 4, 16, 0xD1)
+
+    # Only group 2 is left released, so only its half closes with no firing summed
+    case.text("lane 2 stops inside its gate, next fire cuts it")
+    case.fire(100, 0, 0, cause="fire", stops={2: 40})
+    sequence = case.fire(700, 1, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
+    case.write(STATUS, EMPTY | FIRE_OPEN)
+
+    # Lane 2 runs ahead, so its buffer still holds words when its gate ends
+    case.text("full gates back to back, lane 2 early")
+    case.settings(0, 32, 16, 0xD2)
+    case.mark()
+    case.fire(100, 0, 0, skews=(8, 8, 0, 8))
+    sequence = case.fire(2300, 0, 0, skews=(8, 8, 0, 8))
+    case.wait_sequence(sequence)
+
+    # Reset the core at several points of a long trace, then check a short transmit exactly
+    for number, offset in enumerate((2650, 2713, 3190)):
+        case.text(f"core reset {offset} cycles after the fire")
+        case.settings(0, 32, 16, 0xD3)
+        case.mark()
+        sequence = case.fire(100, 8, 0)
+        case.core_reset(offset, optional=(sequence,))
+        case.wait(4)
+        case.write(CONTROL, 1)
+        case.settings(0, 4, 16, 0xD4 + number)
+        case.mark()
+        sequence = case.fire(100, 8, 0)
+        case.wait_sequence(sequence)
+
+    case.text("stalls at random phases")
+    case.settings(0, 32, 16, 0xD8)
+    case.mark()
+    case.ready(READY_RANDOM, 24)
+    sequence = case.fire(100, 0, 0)
+    case.wait_sequence(sequence, 60000)
+    case.ready(READY_HIGH)
     finish_case(case)
     return case
 
@@ -1112,6 +1204,7 @@ RUNS = {
     "txchange": run_txchange,
     "registers": run_registers,
     "cutshort": run_cutshort,
+    "phases": run_phases,
 }
 
 

@@ -26,6 +26,7 @@ module fmc_top_tb;
   localparam logic [7:0] OP_FIRE = 8'h11;
   localparam logic [7:0] OP_MEASURE = 8'h12;
   localparam logic [7:0] OP_DRAIN_LIMIT = 8'h13;
+  localparam logic [7:0] OP_STOP = 8'h14;
   localparam logic [7:0] OP_WRITE = 8'h20;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_OVERLAP = 8'h22;
@@ -188,12 +189,14 @@ module fmc_top_tb;
   int setup_scan [4];
   int setup_skew [4];
   bit setup_nomark [4];
+  int setup_stop [4];
   logic [7:0] bubble_chance [4];
   bit request_pending [4];
   int request_fire [4];
   int request_scan [4];
   int request_skew [4];
   bit request_nomark [4];
+  int request_stop [4];
   real request_time [4];
   int first_start_fire = 0;
   real first_start_time = 0.0;
@@ -341,12 +344,14 @@ module fmc_top_tb;
       setup_scan[k] = -1;
       setup_skew[k] = 0;
       setup_nomark[k] = 1'b0;
+      setup_stop[k] = -1;
       bubble_chance[k] = 8'd0;
       request_pending[k] = 1'b0;
       request_fire[k] = 0;
       request_scan[k] = -1;
       request_skew[k] = 0;
       request_nomark[k] = 1'b0;
+      request_stop[k] = -1;
       request_time[k] = 0.0;
       last_key[k] = 64'd0;
     end
@@ -398,6 +403,7 @@ module fmc_top_tb;
     int scan_start = 0;
     int scan_length = 0;
     bit scan_nomark = 1'b0;
+    int scan_stop = -1;
     int word_index = 0;
 
     always @(negedge lane_clk[k]) begin
@@ -434,12 +440,16 @@ module fmc_top_tb;
         scan_start = int'(descriptor[43:32]);
         scan_length = int'(descriptor[30:20]);
         scan_nomark = request_nomark[k];
+        scan_stop = request_stop[k];
         word_index = 0;
         request_pending[k] = 1'b0;
       end
 
       if (active) begin
-        if ((word_index > 0) && (random_state[31:24] < bubble_chance[k])) begin
+        // A stopped scan sends nothing until the next scan replaces it
+        if ((scan_stop >= 0) && (word_index >= scan_stop)) begin
+          valid = 1'b0;
+        end else if ((word_index > 0) && (random_state[31:24] < bubble_chance[k])) begin
           valid = 1'b0;
         end else begin
           if ((word_index >= scan_start) && (word_index < scan_start + scan_length)) begin
@@ -1033,6 +1043,10 @@ module fmc_top_tb;
           bubble_chance[lane] = command[15:8];
         end
 
+        OP_STOP: begin
+          setup_stop[int'(command[49:48])] = int'(command[15:0]);
+        end
+
         OP_MEASURE: begin
           if (measure_count >= MEASURES) fail("too many drain measurements");
           measure_fire[measure_count] = fire_count + 1;
@@ -1056,10 +1070,12 @@ module fmc_top_tb;
               request_scan[k] = setup_scan[k];
               request_skew[k] = setup_skew[k];
               request_nomark[k] = setup_nomark[k];
+              request_stop[k] = setup_stop[k];
               request_time[k] = $realtime + lead_ns;
               request_pending[k] = 1'b1;
             end
             setup_scan[k] = -1;
+            setup_stop[k] = -1;
           end
           fire_strobe = 1'b1;
           fire_tx = command[7:4];

@@ -1,0 +1,49 @@
+First placement of both levels
+==============================
+
+The partition was synthesized at full size and placed on the designed
+floorplan, then the top was placed with the partition's abstract taken from
+that placement. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specified uncertainty, ideal clocks, after placement and repair.
+
+Predictor order
+---------------
+
+The first synthesis at ``ORDER`` 4 gave 24,634 cells for ``fmc_group``
+(about 23,100 without ABC buffers), against a planned 17,000. The compressor
+alone mapped to about 17,300 cells at order 4 and 12,500 at order 2, so the
+order was set to 2, the value of the accepted range nearest the plan. The
+partition then synthesized to 18,488 cells without ABC buffers (307,399 um2),
+still about 9% above the plan. The remaining excess is not removed by any
+order in the range, and no function was cut.
+
+==============  =========  =========  ==========  ============  ===========
+Run             Order      Cells      Cell area   core_clk WNS  Utilization
+==============  =========  =========  ==========  ============  ===========
+place-1         4          28,172     396,831     +1.371 ns     52.0%
+place-2         2          23,599     344,616     +1.396 ns     52.0%
+==============  =========  =========  ==========  ============  ===========
+
+Partition paths
+---------------
+
+The worst ``core_clk`` path of place-2 is the SRAM read into its pin
+register, 8.08 ns of which the SRAM is 7.80 ns. The second is the lane
+buffer's synchronized write pointer through the fill count, the gate reader
+and the accumulator pair register (28 stages, 8.01 ns). The lane clock has
+5.7 ns in hand.
+
+Top
+---
+
+The top placed at -0.477 ns WNS on ``core_clk`` (4 endpoints, -1.32 ns TNS),
+inside the -0.5 ns aim for placement. The worst endpoint is ``core_rst_n``
+into ``u_group3``, where the abstract of the placed partition adds a 6.5 ns
+clock insertion that the routed partition will replace. This figure is an
+estimate until the partition's routed views exist.
+
+Not run
+-------
+
+Clock trees, routing, hold repair, scan insertion and every sign-off check
+after placement were not run for these figures.
