@@ -19,10 +19,10 @@ cases:
 bench: bench-group bench-top
 
 bench-group:
-	signoff run signoff/fmc_group.toml --only lock,design,bench,mutants --out build/ci/group-bench
+	signoff run signoff/fmc_group.toml --only lock,design,bench,coverage,mutants --out build/ci/group-bench
 
 bench-top:
-	signoff run signoff/fmc_top.toml --only lock,design,bench,mutants --out build/ci/top-bench
+	signoff run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-bench
 
 # Constraints against the limits before routing
 early-group: group-place
