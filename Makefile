@@ -45,5 +45,6 @@ group-gate-faults: group-place
 	$(GATE_ENV) scripts/test_check_placed.sh
 
 # Test command of the README
-ci: bench group-gate group-gate-faults early-group group-check early-top
+ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
+include flow/checks.mk
