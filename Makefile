@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench bench-group bench-top early-group early-top cases
+.PHONY: all ci bench bench-group bench-top early-group early-top cases group-scan-sim group-scan-sim-faults \
+  top-scan-sim
 
 all: group-place
 
@@ -43,6 +44,16 @@ group-gate: group-place
 
 group-gate-faults: group-place
 	$(GATE_ENV) scripts/test_check_placed.sh
+
+# Shift a pattern through every scan chain of the placed netlists
+group-scan-sim: group-place
+	scripts/scan_shift_sim.sh fmc_group
+
+group-scan-sim-faults: group-place
+	scripts/test_scan_shift_sim.sh
+
+top-scan-sim: group-place top-place
+	scripts/scan_shift_sim.sh fmc_top
 
 # Test command of the README
 ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top

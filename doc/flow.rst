@@ -264,3 +264,24 @@ the track pitch) and 40.32 um at each end, and the strip above it is 330 um.
 The partitions stand 40 um above the south edge, and the FIFO SRAMs sit on
 either side of the die centre with 80 um between them, pins facing south.
 With the present partition the die is 4,228.32 x 2,109.24 um.
+
+Scan
+----
+
+Scan is inserted by two scripts inside the existing stages. The floorplan
+stage runs ``scan_replace.tcl`` before the power grid, because the swap fails
+once the grid is built. It replaces every flop by its scan twin of the same
+name and nets and ties SCE to ``scan_en``, so the outline already counts the
+scan area. The placement stage runs ``scan_stitch.tcl`` right after global
+placement. It traces each flop's clock pin back to its clock mux to find the
+flop's tree, splits each tree over its chains by location (``SCAN_CHAINS``
+in the configuration) and connects SCD and ``scan_out``. A synchronizer's
+first stage always sits directly ahead of the flop it feeds, so no chain ends
+on one. No chain joins two trees, so no lockup latch is needed. The chains
+are listed in ``reports/3_scan_chains.rpt``, and the placed netlist is written
+to ``results/3_place.v``.
+
+``make group-scan-sim`` shifts a marker and a random pattern through every
+chain of that netlist in Icarus and fails on a wrong length or any mismatch.
+``make group-scan-sim-faults`` swaps the scan inputs of two flops in a copy of
+the netlist and requires the simulation to fail.

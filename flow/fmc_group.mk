@@ -66,7 +66,7 @@ FLOORPLAN_SETTINGS = $(LIBRARY_SETTINGS) REMOVE_ABC_BUFFERS UTILIZATION_TARGET P
   SRAM_CHANNEL CORE_MARGIN
 MACRO_SETTINGS = PIN_BAND SRAM_CHANNEL MACRO_HALO
 PIN_SETTINGS = MACRO_HALO
-PLACE_SETTINGS = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT
+PLACE_SETTINGS = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_CHAINS
 
 .PHONY: $(GROUP_TARGETS)
 
@@ -77,7 +77,7 @@ group-synth:
 	  cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.v)
 
 group-floorplan: group-synth
-	$(call group_stage,floorplan,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS),synth,$(RESULTS_DIR)/2_1_floorplan.odb,\
+	$(call group_stage,floorplan,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_replace.tcl,$(FLOORPLAN_SETTINGS),synth,$(RESULTS_DIR)/2_1_floorplan.odb,\
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/2_1_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl)
 
 group-macros: group-floorplan
@@ -93,7 +93,7 @@ group-pdn: group-pins
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/2_4_pdn.log $(FLOW_SCRIPTS)/pdn.tcl)
 
 group-place: group-pdn
-	$(call group_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
+	$(call group_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl)
 
 # Write the views that the top reads

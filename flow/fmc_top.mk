@@ -66,7 +66,7 @@ SYNTH_SETTINGS = DESIGN_NAME $(LIBRARY_SETTINGS) ADDITIONAL_LIBS SYNTH_HDL_FRONT
 STAGE_INPUTS = $(SDC_FILE) $(FLOW_SCRIPTS)/setup.tcl $(GROUP_VIEW_FILES)
 FLOORPLAN_SETTINGS = $(LIBRARY_SETTINGS) REMOVE_ABC_BUFFERS PARTITION_OFFSET PARTITION_CHANNEL \
   TOP_STRIP FIFO_GAP MACRO_HALO CORE_MARGIN
-PLACE_SETTINGS = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT
+PLACE_SETTINGS = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_CHAINS
 
 .PHONY: $(TOP_TARGETS)
 
@@ -77,7 +77,7 @@ top-synth:
 	  cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.v)
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_floorplan.tcl,$(FLOORPLAN_SETTINGS),synth,$(RESULTS_DIR)/2_2_macros.odb,\
+	$(call top_stage,floorplan,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/scan_replace.tcl,$(FLOORPLAN_SETTINGS),synth,$(RESULTS_DIR)/2_2_macros.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/2_2_floorplan.log $(FLOW_SCRIPTS)/top_floorplan.tcl)
 
 top-pins: top-floorplan
@@ -89,7 +89,7 @@ top-pdn: top-pins
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/2_4_pdn.log $(FLOW_SCRIPTS)/top_pdn.tcl)
 
 top-place: top-pdn
-	$(call top_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
+	$(call top_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl)
 
 # Draw the placed block

@@ -16,6 +16,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks lane_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Chain inputs
+# The SoC holds the chain inputs low outside test, and with scan_en low no
+# register takes them, so they carry no functional timing.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,6 +42,16 @@ set_input_delay {*}$outside -max 6.0 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 6.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# Chain outputs
+# The chain ends are ordinary flops of their trees in this mode, so each
+# output keeps its domain's port budget although only shift mode reads it.
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$outside -max 6.0 $core_chain_outputs
+set_output_delay {*}$outside -min 0.0 $core_chain_outputs
+set lane_outside [at_mean_arrival lane_clk]
+set_output_delay {*}$lane_outside -max 6.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$lane_outside -min 0.0 [get_ports {scan_out[2]}]
 
 # Lane ports
 # The deserializer launches the word with lane_clk, so these inputs are timed

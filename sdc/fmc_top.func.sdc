@@ -67,6 +67,20 @@ foreach lane {0 1 2 3} {
   set_input_delay -clock lane_clk$lane -min 1.0 $lane_inputs
 }
 
+# Chain outputs
+# The chain ends are ordinary flops of their trees in this mode, so each
+# output keeps its domain's port budget although only shift mode reads it.
+# Chain 3k+2 ends on the lane tree of u_group<k>.
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[12] scan_out[13]}]
+set_output_delay {*}$outside -max 5.0 $core_chain_outputs
+set_output_delay {*}$outside -min 0.0 $core_chain_outputs
+foreach lane {0 1 2 3} {
+  set lane_chain_output [get_ports "scan_out\[[expr {3 * $lane + 2}]\]"]
+  set lane_outside [at_mean_arrival lane_clk$lane]
+  set_output_delay {*}$lane_outside -max 5.0 $lane_chain_output
+  set_output_delay {*}$lane_outside -min 0.0 $lane_chain_output
+}
+
 # Asynchronous resets
 # Every reset enters through a reset synchronizer, in the top or in a
 # partition, whose first stage resolves the release. Bound the wire to them

@@ -38,6 +38,11 @@ modes = ["func"]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
 name = "lane_*"
 modes = ["func"]
 input_ns = [1.0, 9.0]

@@ -21,6 +21,12 @@ gds = "build/fmc_group/final.gds"
 lib = { slow = "build/fmc_group/views/fmc_group_slow.lib", typical = "build/fmc_group/views/fmc_group_typ.lib", fast = "build/fmc_group/views/fmc_group_fast.lib" }
 report = "build/signoff/fmc_group/report.json"
 
+# Scan chain ends in functional mode: each keeps its tree's port budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
 # Scan shift: every port against scan_clk, 60% of its period outside
 [[timing.port]]
 name = "*"

@@ -52,6 +52,10 @@ export CORE_MARGIN = 4.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Scan chains
+# Each chain is named by its scan_in bit and the clock port of its tree.
+export SCAN_CHAINS = 0:core_clk 1:core_clk 2:lane_clk
+
 # Placement and repair
 export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 0.0

@@ -58,6 +58,10 @@ export CORE_MARGIN = 4.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Scan chains
+# Each chain is named by its scan_in bit and the clock port of its tree.
+export SCAN_CHAINS = 12:core_clk 13:core_clk
+
 # Placement and repair
 export PLACE_DENSITY = 0.45
 export SETUP_SLACK_MARGIN = 0.0

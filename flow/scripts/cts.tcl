@@ -340,6 +340,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the scan enable and chain inputs
+# Shift paths then get hold repair on the same trees. The reports further
+# down hold them low again.
+set scan_ports [get_ports {scan_en scan_in[*]}]
+unset_case_analysis $scan_ports
+
 # Repair setup and hold at both corners
 # Hold buffers in front of the SRAM pins can break their slew limit, so
 # slew is repaired after them and hold checked once more.
@@ -350,6 +356,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_connect
+set_case_analysis 0 $scan_ports
 
 # Report the clock windows at the slow corner
 # SRAM clock pins count in the core window.

@@ -20,6 +20,10 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
+# Swap the flops for scan flops
+# The outline below then counts the scan flops' area.
+source $::env(FLOW_SCRIPTS)/scan_replace.tcl
+
 # Measure the netlist
 set block [ord::get_db_block]
 set cell_area 0.0

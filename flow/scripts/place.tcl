@@ -5,12 +5,22 @@ load_stage 2_4_pdn.odb
 
 set block [ord::get_db_block]
 
+# Free the scan enable and chain inputs
+# Left under case analysis, they get no port buffers, and the enable's net
+# to thousands of scan flops no buffering from repair. Only the reports
+# further down hold them low again.
+set scan_ports [get_ports {scan_en scan_in[*]}]
+unset_case_analysis $scan_ports
+
 # Spread tie cells
 repair_tie_fanout [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 
 # Place globally
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Stitch the scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Buffer the ports
 estimate_parasitics -placement
@@ -31,6 +41,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Hold the scan ports low for the reports
+set_case_analysis 0 $scan_ports
 
 # Report utilization
 # Utilization counts standard cells over the core less the macro footprints.
@@ -85,3 +98,6 @@ foreach clock $clocks {
 report_design_area
 
 save_stage 3_place.odb
+
+# Write the stitched netlist for the scan shift test
+write_verilog $::env(RESULTS_DIR)/3_place.v

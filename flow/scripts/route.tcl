@@ -38,13 +38,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "Placed $count input diodes"
 
-# Pull band-crossing gates out of the pin bands
+# Bridge nets between the pin bands
 # A net from one pin band to the other must leave the SRAM column, since
 # the SRAMs block the vertical layers. The global router gives up on that
-# detour, and the band's east end, where every band signal leaves on
-# Metal3 or Metal5, is already full. A gate fed from the other band is
-# moved to the edge of the logic column, which takes one net out of the
-# band. An SRAM pin fed from the other band gets a buffer there instead.
+# detour and reports overflow over the SRAMs, so the far loads get a buffer
+# at the edge of the logic column, and each half routes as an L.
 set sram_middles {}
 set column_left 0
 foreach inst [$block getInsts] {
@@ -54,9 +52,13 @@ foreach inst [$block getInsts] {
     set column_left [expr {max($column_left, [$box xMax])}]
   }
 }
-proc sram_zone {inst} {
+proc sram_zone {iterm} {
   global sram_middles column_left
+  set inst [$iterm getInst]
   lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+  }
   if {$x >= $column_left} {
     return column
   }
@@ -68,8 +70,7 @@ proc sram_zone {inst} {
   }
   return $zone
 }
-set edge_x [expr {$column_left + 10000}]
-set moved 0
+set edge_x [expr {$column_left / 1000.0 + 10.0}]
 set bridges 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
@@ -81,32 +82,27 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || [sram_zone [$driver getInst]] eq "column"} {
+  if {$driver eq "" || [sram_zone $driver] eq "column"} {
     continue
   }
-  set driver_zone [sram_zone [$driver getInst]]
+  set driver_zone [sram_zone $driver]
   set far_pins {}
+  set far_y 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set zone [sram_zone $inst]
-    if {$iterm eq $driver || $zone eq "column" || $zone == $driver_zone} {
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-      lappend far_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    } else {
-      $inst setLocation $edge_x [lindex [$inst getLocation] 1]
-      incr moved
+    set zone [sram_zone $iterm]
+    if {$iterm ne $driver && $zone ne "column" && $zone != $driver_zone} {
+      lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set far_y [lindex [[$iterm getInst] getLocation] 1]
     }
   }
   if {[llength $far_pins]} {
-    set y [expr {([lindex [[$driver getInst] getLocation] 1] + [lindex [[sta::sta_to_db_inst [get_cells -of_objects [lindex $far_pins 0]]] getLocation] 1]) / 2000.0}]
+    set y [expr {([lindex [[$driver getInst] getLocation] 1] + $far_y) / 2000.0}]
     insert_buffer -net [get_nets [$net getName]] -load_pins $far_pins -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {$edge_x / 1000.0}] $y] -buffer_name band_bridge_$bridges
+      -location [list $edge_x $y] -buffer_name band_bridge_$bridges
     incr bridges
   }
 }
-puts "Moved $moved gates and bridged $bridges SRAM pins out of the pin bands"
+puts "Bridged $bridges nets between the pin bands"
 detailed_placement
 global_connect
 
@@ -120,12 +116,27 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Keep more Metal3 in the pin bands
+# Every signal of a band leaves sideways through the band's east end, which
+# overflowed by a few tracks at 0.5. A region adjustment only reduces
+# further, so Metal3 is set to 0.3 and the logic column is taken down again
+# to about 0.5.
+set core [$block getCoreArea]
+set logic_column [list [expr {$column_left / 1000.0 + 20.0}] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_region_adjustment $logic_column -layer Metal3 -adjustment 0.29
+
 # Route globally
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
 # Repair on global-route parasitics
+# The scan enable and chain inputs are free meanwhile, so that shift paths
+# get hold repair too.
+set scan_ports [get_ports {scan_en scan_in[*]}]
+unset_case_analysis $scan_ports
 estimate_parasitics -global_routing
 repair_design -match_cell_footprint
 global_route -start_incremental
@@ -135,9 +146,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+repair_design -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
+
+set_case_analysis 0 $scan_ports
 
 # Repair antennas on the global routes
 repair_antennas $diode -iterations 5
@@ -175,18 +189,12 @@ if {$failing} {
 }
 
 # Route in detail
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
 
 # Repair antennas left by detailed routing
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $diode
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
 global_connect

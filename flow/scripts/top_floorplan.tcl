@@ -18,6 +18,9 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
+# Swap the flops for scan flops
+source $::env(FLOW_SCRIPTS)/scan_replace.tcl
+
 # Find the partitions and the FIFO SRAMs
 # Sorting the instance paths puts u_group0 at the west end and the low half
 # of the FIFO west of the high half.
