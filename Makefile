@@ -59,3 +59,10 @@ top-scan-sim: group-place top-place
 ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
+
+# Whole sign-off of the partition, from a clean checkout (hours, outside CI)
+# The top's back end is not written yet, so its sign-off run is not part of
+# this target.
+.PHONY: signoff
+signoff: group-views group-scan-sim xcheck
+	signoff run signoff/fmc_group.toml --out build/signoff/fmc_group

@@ -47,3 +47,38 @@ Not run
 
 Clock trees, routing, hold repair, scan insertion and every sign-off check
 after placement were not run for these figures.
+
+Scan
+----
+
+Scan flops and chains were then added in the floorplan and placement stages
+(commit a9e8399). The partition grew by 50,803 um2 to 1,070.40 x 1,738.80 um
+and kept its timing; the top lost 0.27 ns.
+
+==============  ==========  ==========  ============  =================
+Run             Level       Cell area   core_clk WNS  core_clk TNS
+==============  ==========  ==========  ============  =================
+place-2         fmc_group   344,616     +1.396 ns     0
+place-3         fmc_group   400,903     +0.744 ns     0
+place-1         fmc_top     322,056     -0.477 ns     -1.320 ns
+place-2         fmc_top     375,933     -0.751 ns     -3.059 ns
+==============  ==========  ==========  ============  =================
+
+The top's six failing endpoints all end at ``u_group3`` or ``u_group2``:
+
+::
+
+  Startpoint: u_core_reset_sync.stage2$_DFF_PN0_
+  Endpoint: u_group3 (rising edge-triggered flip-flop clocked by core_clk)
+                    -0.751   slack (VIOLATED)
+  Startpoint: u_sequencer.ctl_fire$_DFF_PN0_
+  Endpoint: u_group3 (rising edge-triggered flip-flop clocked by core_clk)
+                    -0.535   slack (VIOLATED)
+
+The die grew 253 um wider with the partitions, and the sequencer sits at the
+west end, about 4 mm from ``u_group3``. The fix for the next run is to place
+the sequencer and the reset synchronizer beside the deskew controller at the
+centre of the strip and to replace the placed partition's abstract by the
+routed one; the reset path also needs the partition's view to model
+``core_rst_n`` as the asynchronous input it is. The top is 0.25 ns outside
+the -0.5 ns aim for placement.

@@ -2,3 +2,5 @@ run,commit,level,stage,core_wns_ns,core_tns_ns,lane_wns_ns,hold_ns,overflow,drc,
 place-1,f2e40f8,fmc_group,placement,1.371,0.000,5.580,,,,396831,28172,52.0,ORDER 4; first synthesis 24634 cells
 place-2,219a95d,fmc_group,placement,1.396,0.000,5.655,,,,344616,23599,52.0,ORDER 2; 18488 synthesized cells without ABC buffers
 place-1,219a95d,fmc_top,placement,-0.477,-1.320,4.928,,,,322056,21415,21.1,partition abstract from the placed partition
+place-3,a9e8399,fmc_group,placement with scan,0.744,0.000,5.468,,,,400903,24353,51.9,scan flops and three chains
+place-2,a9e8399,fmc_top,placement with scan,-0.751,-3.059,,,,,375933,22147,23.2,reset and fire nets from the west-end sequencer to u_group3

@@ -13,10 +13,10 @@ words with a CRC-32 to the host bridge. It is built as one top level
 ## Status
 
 The design is not signed off. Both levels are placed at full size on the
-designed floorplan; clock trees, routing, scan insertion and the full
-sign-off run are the next work. The figures come from commit 8047ed4 (bench,
-mutants, coverage; `build/ci` of `make ci`) and from the placement runs in
-`runs/runs.csv` (commit 219a95d, RTL equal to 8047ed4's).
+designed floorplan with scan chains stitched; clock trees, routing and the
+full sign-off run are the next work. The figures come from commit a9e8399:
+bench, coverage and mutants from `make ci`, placement from `runs/runs.csv`
+(runs place-3 of the partition and place-2 of the top).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,23 +28,27 @@ mutants, coverage; `build/ci` of `make ci`) and from the placement runs in
 | mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | `signoff --only mutants` |
 | line and branch coverage, partition | 90% | 100.0%, 98.6% | `signoff --only coverage` |
 | line and branch coverage, block | 90% | 99.7%, 98.5% | `signoff --only coverage` |
-| partition cells | about 17,000 | 18,488 synthesized (no ABC buffers), 23,599 placed | place-2 |
-| top cells | about 10,000 | 17,231 synthesized standard cells | top place-1 |
-| partition utilization | 52% | 52.0% | place-2, `make group-check` |
-| partition outline | first cut about 1,000 x 1,760 um | 1,007.04 x 1,738.80 um | place-2 |
-| die | about 2:1 | 4,228.32 x 2,109.24 um (2.0:1) | top place-1 |
-| placed setup, partition core_clk | WNS no worse than -0.5 ns | +1.396 ns | place-2 |
-| placed setup, partition lane_clk | WNS no worse than -1.0 ns | +5.655 ns | place-2 |
-| placed setup, top core_clk | WNS no worse than -0.5 ns | -0.477 ns (estimate, placed abstract) | top place-1 |
+| no unknown control output after reset | none | none in 647 samples per level | `make xcheck` |
+| scan chains shift | every chain | 14 of 14, lengths 1,315, 1,308, 877 (x4), 1,661, 1,661 | `make group-scan-sim top-scan-sim` |
+| partition cells | about 17,000 | 18,488 synthesized (no ABC buffers), 24,353 placed with scan | place-3 |
+| top cells | about 10,000 | 17,231 synthesized standard cells | top place-2 |
+| partition utilization | 52% | 51.9% | place-3, `make group-check` |
+| partition outline | first cut about 1,000 x 1,760 um | 1,070.40 x 1,738.80 um | place-3 |
+| die | about 2:1 | 4,481.76 x 2,109.24 um (2.1:1) | top place-2 |
+| placed setup, partition core_clk | WNS no worse than -0.5 ns | +0.744 ns | place-3 |
+| placed setup, partition lane_clk | WNS no worse than -1.0 ns | +5.468 ns | place-3 |
+| placed setup, top core_clk | WNS no worse than -0.5 ns | -0.751 ns (miss, estimate on the placed abstract) | top place-2 |
+| Gray buses, placed partition | spread 2.0 ns, 8.0 ns | spread 0.068 ns, at most 0.350 ns (slow) | `make gray-report` |
 | release to first accumulator write | at most 8 cycles | 6 to 7 cycles (RTL count, no bench check) | specification, Release to first write |
 | setup and hold after routing, both modes | met | not run | |
 | core_clk insertion and skew | 5.1 ns, 0.7 ns | not run | |
 | lane_clk insertion and skew | 2.7 ns, 0.5 ns | not run | |
-| Gray-bus spread and delay | 2.0 ns, 8.0 ns | not run | |
 | static IR drop per rail | 1.5% per level | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. The Gray-bus figures come from the
+placed partition with estimated wires and ideal clocks; the routed figures
+are still to be measured.
 
 ## Documents
 
@@ -68,9 +72,10 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition flow through placement, `signoff run --early` on both levels and the floorplan rules |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
 | `make cases` | regenerates the bench vectors from the reference model |
 | `make group-place` | synthesizes and places `fmc_group` |
-| `make signoff` | rebuilds every level and runs the whole sign-off (hours, outside CI) |
+| `make top-place` | synthesizes and places `fmc_top` on the partition's abstract |
+| `make signoff` | rebuilds the partition to GDS and views and runs its whole sign-off (hours, outside CI); the top's back end is not written yet |
 
 Build results go to `build/`, which you can make a link to a scratch disk.
