@@ -82,3 +82,20 @@ centre of the strip and to replace the placed partition's abstract by the
 routed one; the reset path also needs the partition's view to model
 ``core_rst_n`` as the asynchronous input it is. The top is 0.25 ns outside
 the -0.5 ns aim for placement.
+
+Centre region for the partition drivers (failed)
+------------------------------------------------
+
+A trial run kept the 119 flops of the sequencer and of the core reset
+synchronizer in an inclusive region 500 um wide below the FIFO SRAMs. Global
+placement stopped at once:
+
+::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
+  resulting in an invalid step length (Inf or NaN).
+
+The region held only flops, while their input and output logic had no
+group, which left the placer with a small region whose cells are pulled hard
+towards the west pins. The trial was not kept. The RTL fix named above (one
+output flop per partition, placed beside it) does not need a region.
