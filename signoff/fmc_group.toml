@@ -95,3 +95,14 @@ scheme = "other"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode holds every reset synchronizer output inactive, so the reset ports reach only the synchronizers themselves"
+
+# Ports that are constant or unread by design
+[[allow]]
+what = "constant_output"
+names = ["grp_flags[3]"]
+reason = "flag 3 of a frame is always 0 (specification, Frames)"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_gate_blocks[5]"]
+reason = "the gate is 1 to 32 blocks, and only gate_blocks - 1, which fits in five bits, is used"

@@ -158,7 +158,8 @@ proc pad_to {input sinks target prefix} {
 # Keep the clock muxes at their pins
 # The tree builder moves a mux to the middle of its sinks, which leaves the
 # clock port driving a long wire. The lane mux goes on the first row and the
-# core mux on the last, each below its pin.
+# core mux on the last, each below its pin and turned as its row, since a
+# fixed cell is never flipped by legalization.
 proc hold_at_pin {inst_name pin_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
@@ -170,9 +171,14 @@ proc hold_at_pin {inst_name pin_name} {
   } else {
     set y [expr {[$core yMax] - 3780}]
   }
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts [format "%s at (%.2f, %.2f)" $inst_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  puts [format "%s at (%.2f, %.2f) %s" $inst_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$inst getOrient]]
 }
 hold_at_pin u_lane_clock_mux.u_cell lane_clk
 hold_at_pin u_core_clock_mux.u_cell core_clk

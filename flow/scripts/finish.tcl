@@ -18,7 +18,7 @@ set final $::env(FINAL_DIR)
 file mkdir $final
 write_db $final/final.odb
 write_def $final/final.def
-write_verilog $final/final.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/final.v
 puts "Wrote final.odb, final.def and final.v in $final"
 
 # Stream the GDS

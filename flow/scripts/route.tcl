@@ -134,11 +134,13 @@ global_route -congestion_iterations 50 -verbose \
 
 # Repair on global-route parasitics
 # The scan enable and chain inputs are free meanwhile, so that shift paths
-# get hold repair too.
+# get hold repair too. Slew and load keep a 20% margin, because the
+# extracted wires at maximum RC took long SRAM input nets over the SRAM's
+# 0.6 ns slew limit.
 set scan_ports [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $scan_ports
 estimate_parasitics -global_routing
-repair_design -match_cell_footprint
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
@@ -146,7 +148,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-repair_design -match_cell_footprint
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt

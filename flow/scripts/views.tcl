@@ -10,13 +10,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(FINAL_DIR)/final.odb
 
 # Extract the routed wires
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The extracted parasitics reach the timer only through a SPEF.
+file mkdir $::env(OBJECTS_DIR)
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/views_$corner.spef
+read_spef $::env(OBJECTS_DIR)/views_$corner.spef
 
 # Read the constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc, the
 # clock port's too, and the top drives the pins with its own cells.
-file mkdir $::env(OBJECTS_DIR)
 set source [open $::env(SDC_FILE)]
 set constraints [open $::env(OBJECTS_DIR)/views_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
