@@ -5,3 +5,4 @@ place-1,219a95d,fmc_top,placement,-0.477,-1.320,4.928,,,,322056,21415,21.1,parti
 place-3,a9e8399,fmc_group,placement with scan,0.744,0.000,5.468,,,,400903,24353,51.9,scan flops and three chains
 place-2,a9e8399,fmc_top,placement with scan,-0.751,-3.059,,,,,375933,22147,23.2,reset and fire nets from the west-end sequencer to u_group3
 place-3,a9e8399,fmc_top,global placement (failed),,,,,,,,,,centre region for the sequencer and reset flops; GPL-0305 divergence; not kept
+signoff-1,6266e4a,fmc_group,full sign-off run,0.735,0.000,,-0.877,0,43,422782,25506,80.9,func mode meets setup and hold at every corner; shift hold misses; lane clock mux cut off from the rails

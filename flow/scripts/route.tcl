@@ -207,4 +207,37 @@ if {![design_is_routed]} {
 }
 report_design_area
 
+# Report the routed partition
+set cell_area 0.0
+set cell_count 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set violations 0
+set markers [open $::env(REPORTS_DIR)/5_2_route_drc.rpt]
+foreach line [split [read $markers] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $markers
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set channel [open $::env(REPORTS_DIR)/5_2_route_summary.rpt w]
+puts $channel [format "cells %d" $cell_count]
+puts $channel [format "cell_area_um2 %.0f" $cell_area]
+puts $channel [format "utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $channel [format "router_violations %d" $violations]
+puts $channel [format "antenna_violations %d" [check_antennas]]
+close $channel
+puts [exec cat $::env(REPORTS_DIR)/5_2_route_summary.rpt]
+
 save_stage 5_2_route.odb
