@@ -49,8 +49,11 @@ rails do not reach the grid:
   shorts: 1 shorts: VDD to VSS on Metal1 at 879.120 7.560 um
   rule/NW.a: 4 of 'Min. NWell width = 0.62' at (876.48, 9.45) ...
 
-The cell was moved there after placement to keep the lane tree shallow. The
-next run legalizes it onto a regular row and checks the grid before routing.
+The clock-tree stage fixes each clock mux on the row below its clock pin, so
+that the pin drives a short wire (see the clock-tree record). This cell's
+place or orientation there leaves its rails off the grid; which of the two
+was not yet examined. The next run checks the fixed muxes against the rows
+and the grid (check_power_grid) before routing.
 
 The shift-mode hold misses are the Gray pointer crossings, which are false
 for hold in functional mode but are ordinary ``scan_clk`` paths in shift
