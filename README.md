@@ -13,10 +13,12 @@ words with a CRC-32 to the host bridge. It is built as one top level
 ## Status
 
 The design is not signed off. Both levels are placed at full size on the
-designed floorplan with scan chains stitched; clock trees, routing and the
-full sign-off run are the next work. The figures come from commit a9e8399:
-bench, coverage and mutants from `make ci`, placement from `runs/runs.csv`
-(runs place-3 of the partition and place-2 of the top).
+designed floorplan with scan chains stitched. The partition is also routed
+and has had one full sign-off run (verdict FAIL, run signoff-1 in
+`runs/signoff_first.rst`); the top's back end is the next work. The figures
+come from commit a9e8399 for bench, coverage, mutants and placement (runs
+place-3 and place-2 in `runs/runs.csv`) and from run signoff-1 (flow of
+commit 6266e4a on the same RTL) for the routed partition.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,11 +42,14 @@ bench, coverage and mutants from `make ci`, placement from `runs/runs.csv`
 | placed setup, top core_clk | WNS no worse than -0.5 ns | -0.751 ns (miss, estimate on the placed abstract) | top place-2 |
 | Gray buses, placed partition | spread 2.0 ns, 8.0 ns | spread 0.068 ns, at most 0.350 ns (slow) | `make gray-report` |
 | release to first accumulator write | at most 8 cycles | 6 to 7 cycles (RTL count, no bench check) | specification, Release to first write |
-| setup and hold after routing, both modes | met | not run | |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | not run | |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | not run | |
-| static IR drop per rail | 1.5% per level | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| routed partition, func mode | setup and hold met | setup +0.735 ns, hold +0.098 ns (slow), +0.004 ns (fast) | signoff-1 |
+| routed partition, shift mode | setup and hold met | hold -0.877 ns (miss, Gray crossings) | signoff-1 |
+| routed top | setup and hold met | not run | |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns across the block | partition mean latency 2.25 ns (slow); block not measured | signoff-1 |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | mean latency 1.16 ns (slow); skew not measured by an own script yet | signoff-1 |
+| static IR drop per rail | 1.5% per level | not computed: supply nets not in one piece | signoff-1 |
+| antennas | clean | clean | signoff-1 |
+| DRC, LVS | clean | 43 DRC and 1 LVS short, all in one clock mux cell | signoff-1 |
 
 Open items stand in `signoff/pending`. The Gray-bus figures come from the
 placed partition with estimated wires and ideal clocks; the routed figures
