@@ -70,7 +70,7 @@ are still to be measured.
 
 The project needs the installed tools of the IHP SG13G2 design machine:
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, KLayout, Python 3.11 and the sign-off command `signoff`, which
+Verilator 5, Icarus Verilog 13, KLayout, Python 3.11 and the sign-off command `signoff`, which
 is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 ## Commands
