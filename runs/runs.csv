@@ -6,3 +6,9 @@ place-3,a9e8399,fmc_group,placement with scan,0.744,0.000,5.468,,,,400903,24353,
 place-2,a9e8399,fmc_top,placement with scan,-0.751,-3.059,,,,,375933,22147,23.2,reset and fire nets from the west-end sequencer to u_group3
 place-3,a9e8399,fmc_top,global placement (failed),,,,,,,,,,centre region for the sequencer and reset flops; GPL-0305 divergence; not kept
 signoff-1,6266e4a,fmc_group,full sign-off run,0.735,0.000,,-0.877,0,43,422782,25506,80.9,func mode meets setup and hold at every corner; shift hold misses; lane clock mux cut off from the rails
+route-1,a831b6d,fmc_group,global route (failed),,,,,540,,,,,five band-to-band nets over the SRAM column; no scan
+route-2,219a95d,fmc_group,global route (failed),,,,,4,,,,,48 band-to-band nets bridged at the logic column; east end of band A full
+route-3,8047ed4,fmc_group,global route (failed),,,,,503,,,,,plus a Metal3 region adjustment of 0.3 over the bands; it reduces further
+route-4,ce3f6fd,fmc_group,global route (failed),,,,,1838,,,,,66 band gates moved to the logic column instead of bridges
+route-5,ce3f6fd,fmc_group,global route,,,,,0,,,,,bridges; Metal3 0.3 with the logic column taken back to about 0.5
+signoff-2,dda9008,fmc_group,full sign-off run,0.262,0.000,,-0.885,0,0,427620,25754,81.2,func meets setup and hold at every corner; shift hold misses on the write pointer synchronizer; stale pending rows fail

@@ -4,7 +4,6 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 3_place.odb
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set max_fanout $::env(CTS_CLUSTER_SIZE)
 
 # Place a new cell at a point in microns
@@ -37,7 +36,7 @@ proc pin_centre {iterms} {
   return [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
 }
 
-# Split pins into groups of at most max_fanout by halving the longer side
+# Split pins into groups of at most limit by halving the longer side
 proc split_pins {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
@@ -185,7 +184,6 @@ hold_at_pin u_core_clock_mux.u_cell core_clk
 
 # Sort the sinks
 set lane_root [[[$block findInst u_lane_clock_mux.u_cell] findITerm X] getNet]
-set core_root [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 set lane_gate_pins {}
 set lane_input_pins {}
 set lane_other_pins {}
@@ -363,6 +361,12 @@ detailed_placement
 check_placement -verbose
 global_connect
 set_case_analysis 0 $scan_ports
+
+# Check that every cell reaches the rails
+# A fixed cell keeps the orientation it was given, so a mux turned against
+# its row would sit off both rails.
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Report the clock windows at the slow corner
 # SRAM clock pins count in the core window.

@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 report_design_area
 
 # Write the database, DEF and netlist

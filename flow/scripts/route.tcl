@@ -103,6 +103,78 @@ foreach net [$block getNets] {
   }
 }
 puts "Bridged $bridges nets between the pin bands"
+
+# Delay the chain ports
+# Shift mode times the chain ports against the mean scan_clk arrival, which
+# the deeper core tree sets, and this flow repairs hold in functional mode
+# only. One delay cell behind each chain input buffer and ahead of each
+# chain output buffer covers the 0.13 ns that shift mode missed at the
+# slow corner.
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set net [[$buffer findITerm X] getNet]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+  } else {
+    set net [[$buffer findITerm A] getNet]
+    set loads [get_pins "[$buffer getName]/A"]
+  }
+  lassign [$buffer getLocation] x y
+  insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_dlygate4sd3_1 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name chain_delay
+}
+
+# Drive every SRAM input strongly
+# The SRAM inputs allow 0.6 ns of slew, and their wires cross the crowded
+# pin bands, where the extracted slew came out up to 70% above the
+# estimate and repair_design left them alone. A weak buffer in front of
+# an SRAM input becomes a sg13g2_buf_4, and any other weak driver gets one.
+proc drive_sram_inputs {} {
+  set block [ord::get_db_block]
+  set strong {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_tie* $master] || $master in $strong} {
+        continue
+      }
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        replace_cell [get_cells [$driver getName]] sg13g2_buf_4
+        incr resized
+      } else {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lassign [$driver getLocation] x y
+        insert_buffer -net [get_nets [$net getName]] -load_pins $pin -buffer_cell sg13g2_buf_4 \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sram_input
+        incr buffered
+      }
+    }
+  }
+  puts "SRAM inputs: $resized drivers resized, $buffered buffers added"
+}
+drive_sram_inputs
 detailed_placement
 global_connect
 
@@ -112,7 +184,6 @@ global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -134,21 +205,29 @@ global_route -congestion_iterations 50 -verbose \
 
 # Repair on global-route parasitics
 # The scan enable and chain inputs are free meanwhile, so that shift paths
-# get hold repair too. Slew and load keep a 20% margin, because the
-# extracted wires at maximum RC took long SRAM input nets over the SRAM's
-# 0.6 ns slew limit.
+# get hold repair too. Slew keeps a margin of half the limit, and hold is
+# repaired once more after the last slew repair, whose new drivers can
+# take delay off SRAM input paths. The SRAM inputs get strong drivers
+# again at the end, in case hold repair put a delay cell in front of one.
 set scan_ports [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $scan_ports
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+
+# Keep 0.05 ns more hold margin than the clock stage
+# The extracted SRAM data inputs read a few picoseconds of hold worse than
+# the global-route estimate, from coupling in the pin bands.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+drive_sram_inputs
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
