@@ -29,8 +29,8 @@ bench-top:
 early-group: group-place
 	signoff run signoff/fmc_group.toml --early build/fmc_group/results/3_place.odb --out build/ci/group-early
 
-early-top: group-abstract top-synth
-	signoff run signoff/fmc_top.toml --early build/fmc_top/results/1_synth.v --out build/ci/top-early
+early-top: top-synth-early
+	signoff run signoff/fmc_top.toml -D views=abstract --early build/fmc_top_early/results/1_synth.v --out build/ci/top-early
 
 # Gate the placed partition: constraints, endpoints, macros, supplies
 FLOW_HOME ?= /opt/orfs/flow
@@ -46,14 +46,14 @@ group-gate-faults: group-place
 	$(GATE_ENV) scripts/test_check_placed.sh
 
 # Shift a pattern through every scan chain of the placed netlists
-group-scan-sim: group-place
-	scripts/scan_shift_sim.sh fmc_group
+group-scan-sim: group-finish
+	scripts/scan_shift_sim.sh fmc_group build/fmc_group/final.v
 
-group-scan-sim-faults: group-place
-	scripts/test_scan_shift_sim.sh
+group-scan-sim-faults: group-finish
+	scripts/test_scan_shift_sim.sh build/fmc_group/final.v
 
-top-scan-sim: group-place top-place
-	scripts/scan_shift_sim.sh fmc_top
+top-scan-sim: top-finish
+	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
 ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top

@@ -96,15 +96,17 @@ group-place: group-pdn
 	$(call group_stage,place,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_SETTINGS),pdn,$(RESULTS_DIR)/3_place.odb,\
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl)
 
-# Write the views that the top reads
-# They come from the placed database until the partition is routed, so
-# their clock-to-output figures are estimates.
+# Write the early views that the top's synthesis reads in CI
+# They come from the placed database, so their clock-to-output figures are
+# estimates. The routed views go to their own folder (group-views).
 export VIEWS_DIR = $(GROUP_BUILD)/views
+ABSTRACT_DIR = $(GROUP_BUILD)/abstract
 export ABSTRACT_SOURCE ?= 3_place
 group-abstract: group-place
-	$(call group_stage,abstract,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/abstract.tcl,ABSTRACT_SOURCE TYP_LIB_FILES,place,$(VIEWS_DIR)/fmc_group.lef,\
+	$(call group_stage,abstract,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/abstract.tcl,ABSTRACT_SOURCE TYP_LIB_FILES,place,$(ABSTRACT_DIR)/fmc_group.lef,\
 	  for corner in slow typ fast; do \
-	    ABSTRACT_CORNER=$$corner $(GROUP_OPENROAD) -log $(LOG_DIR)/abstract_$$corner.log $(FLOW_SCRIPTS)/abstract.tcl || exit 1; \
+	    VIEWS_DIR=$(ABSTRACT_DIR) ABSTRACT_CORNER=$$corner $(GROUP_OPENROAD) -log $(LOG_DIR)/abstract_$$corner.log \
+	      $(FLOW_SCRIPTS)/abstract.tcl || exit 1; \
 	  done)
 
 # Hold the placed partition to the floorplan rules

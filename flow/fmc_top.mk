@@ -1,19 +1,27 @@
 # Block fmc_top flow targets
 
-TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture
+TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture top-cts top-route top-finish
 
 ifndef TOP_STAGE_MAKE
 
 # Run every target in a make of its own, so that the block's settings stay
-# out of the Makefile that includes this file. The partition's abstract
-# comes first, from a make that never sees those settings.
-.PHONY: $(TOP_TARGETS) top-clean
+# out of the Makefile that includes this file. The routed partition's views
+# come first, from a make that never sees those settings.
+.PHONY: $(TOP_TARGETS) top-synth-early top-clean
 $(TOP_TARGETS):
-	@$(MAKE) --no-print-directory -f flow/fmc_group.mk group-abstract
+	@$(MAKE) --no-print-directory -f flow/fmc_group_back.mk GROUP_STAGE_MAKE=1 group-views
 	@$(MAKE) --no-print-directory -f flow/fmc_top.mk TOP_STAGE_MAKE=1 $@
 
+# Synthesize the top against the placed partition's views
+# CI stops the partition at placement, so its early check of the top reads
+# this netlist, built in a folder of its own.
+top-synth-early:
+	@$(MAKE) --no-print-directory -f flow/fmc_group.mk group-abstract
+	@$(MAKE) --no-print-directory -f flow/fmc_top.mk TOP_STAGE_MAKE=1 TOP_BUILD=$(abspath build/fmc_top_early) \
+	  GROUP_VIEWS=$(abspath build/fmc_group/abstract) top-synth
+
 top-clean:
-	rm -rf build/fmc_top
+	rm -rf build/fmc_top build/fmc_top_early
 
 else
 
@@ -95,5 +103,24 @@ top-place: top-pdn
 # Draw the placed block
 top-picture: top-place
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+
+# Back end
+export FINAL_DIR = $(TOP_BUILD)
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+FINISH_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
+
+top-cts: top-place
+	$(call top_stage,cts,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_cts.tcl,$(CTS_SETTINGS),place,$(RESULTS_DIR)/4_cts.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/4_cts.log $(FLOW_SCRIPTS)/top_cts.tcl)
+
+top-route: top-cts
+	$(call top_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_route.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_route.log $(FLOW_SCRIPTS)/top_route.tcl)
+
+top-finish: top-route
+	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),route,$(FINAL_DIR)/final.gds,\
+	  rm -f $(FINAL_DIR)/final.gds && \
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
 
 endif

@@ -12,3 +12,4 @@ route-3,8047ed4,fmc_group,global route (failed),,,,,503,,,,,plus a Metal3 region
 route-4,ce3f6fd,fmc_group,global route (failed),,,,,1838,,,,,66 band gates moved to the logic column instead of bridges
 route-5,ce3f6fd,fmc_group,global route,,,,,0,,,,,bridges; Metal3 0.3 with the logic column taken back to about 0.5
 signoff-2,dda9008,fmc_group,full sign-off run,0.262,0.000,,-0.885,0,0,427620,25754,81.2,func meets setup and hold at every corner; shift hold misses on the write pointer synchronizer; stale pending rows fail
+signoff-3,bad4ea2,fmc_group,full sign-off run,0.262,0.000,,0.033,0,0,427620,25754,81.2,shift hold exceptions into the synchronizers and storage reads backed by the scan enable probes; SIGNOFF PASS

@@ -43,6 +43,37 @@ yosys -q -p "read_liberty -ignore_miss_func $flow_home/platforms/ihp-sg13g2/lib/
   write_verilog -noattr $out/cells.v"
 read_srams=$(printf 'read_liberty -lib %s; ' "${srams[@]}")
 yosys -q -p "$read_srams write_verilog -noattr -blackboxes $out/srams.v"
+# Watch the scan enable of every flop
+# The shift constraints drop hold into flops' D pins on the lane buffer's
+# crossings, since no flop stores its D pin in shift mode. Each flop model
+# reports to the bench at every clock edge, and the bench fails if any
+# scan flop had its enable low or any flop without a scan input was clocked.
+python3 - "$out/cells.v" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+count = {"scan": 0, "plain": 0}
+
+def watch(match):
+    name, body = match.group(1), match.group(2)
+    if not re.search(r"always @\(posedge CLK", body):
+        return match.group(0)
+    if re.search(r"\binput SCE;", body):
+        count["scan"] += 1
+        probe = "  always @(posedge CLK) scan_shift_tb.flop_edge(1'b1, SCE);\n"
+    else:
+        count["plain"] += 1
+        probe = "  always @(posedge CLK) scan_shift_tb.flop_edge(1'b0, 1'b0);\n"
+    return f"module {name}{body}{probe}endmodule"
+
+text = re.sub(r"module (\w+)(\(.*?)endmodule", watch, text, flags=re.S)
+if count["scan"] == 0:
+    sys.exit("no scan flop model found in the cell models")
+open(path, "w").write(text)
+print(f"Scan sim: enable probes in {count['scan']} scan flop and {count['plain']} other flop models")
+PYTHON
 echo "Scan sim: cell models in $out/cells.v and $out/srams.v"
 
 # Compile and run

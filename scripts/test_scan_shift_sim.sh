@@ -30,3 +30,27 @@ if SCAN_SIM_OUT=$out scripts/scan_shift_sim.sh fmc_group "$out/swapped.v" "$chai
   exit 1
 fi
 echo "FAULT TEST PASS: the swapped chain was caught"
+
+# Hold one flop's scan enable low
+# That flop then stores its D pin in shift mode, which the enable probes
+# must report on their own line.
+python3 - "$netlist" "$out/enable_low.v" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+flop = re.search(r"sg13g2_sdfrbpq_\d \S*u_write_sync\.stage1\S*\s+\([^;]*?\.SCE\(([^)]*)\)", text)
+edited = text[:flop.start(1)] + "1'b0" + text[flop.end(1):]
+open(sys.argv[2], "w").write(edited)
+print(f"Fault: scan enable {flop.group(1)} of a write pointer synchronizer flop tied low")
+PYTHON
+if SCAN_SIM_OUT=$out/enable scripts/scan_shift_sim.sh fmc_group "$out/enable_low.v" "$chains"; then
+  echo "FAULT TEST FAIL: the flop with its scan enable low shifted clean"
+  exit 1
+fi
+if ! grep -Eq "^Scan enables: [0-9]+ scan flop edges with the enable high, [1-9][0-9]* with it low" \
+  "$out/enable/scan_shift.log"; then
+  echo "FAULT TEST FAIL: the enable probes did not report the flop"
+  exit 1
+fi
+echo "FAULT TEST PASS: the flop with its scan enable low was reported"

@@ -39,3 +39,17 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # test_mode holds their outputs inactive. Bound the wire and drop hold.
 set_max_delay 8.0 -from [get_ports {core_rst_n lane_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
+
+# Lane buffer crossings
+# Both trees run on scan_clk in this mode, so the crossings that the
+# functional constraints bound as asynchronous become paths inside one
+# clock, with the core tree's latency about 1.1 ns above the lane tree's.
+# Every flop of the partition is a scan flop in a chain, and with scan_en
+# held high each one stores its chain input, never its D pin. The scan shift
+# simulation of the routed netlist fails if any flop is clocked with its
+# scan enable low or has no scan input (tests/scan/scan_shift_tb.sv), which
+# is the assertion behind these two hold exceptions. Setup stays timed.
+set shift_sync_inputs [get_pins -hierarchical {*u_write_sync.stage1*/D *u_running_sync.stage1*/D *u_read_sync.stage1*/D *u_stop_sync.stage1*/D}]
+set_false_path -hold -to $shift_sync_inputs
+set shift_lane_storage [get_cells -hierarchical *u_lane_buffer.g_entry*entry_data*]
+set_false_path -hold -from $shift_lane_storage -to [get_pins -hierarchical */D]

@@ -3,6 +3,10 @@ include = "signoff/fmc_top.limits.toml"
 design = "design.json"
 patience = 8
 
+# Partition views: the routed partition's, or "abstract" for the placed one's
+[vars]
+views = "views"
+
 [files]
 synth = "build/fmc_top/results/1_synth.v"
 odb = "build/fmc_top/final.odb"
@@ -16,9 +20,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "fmc_group"
-lef = "build/fmc_group/views/fmc_group.lef"
+lef = "build/fmc_group/$views/fmc_group.lef"
 gds = "build/fmc_group/final.gds"
-lib = { slow = "build/fmc_group/views/fmc_group_slow.lib", typical = "build/fmc_group/views/fmc_group_typ.lib", fast = "build/fmc_group/views/fmc_group_fast.lib" }
+lib = { slow = "build/fmc_group/$views/fmc_group_slow.lib", typical = "build/fmc_group/$views/fmc_group_typ.lib", fast = "build/fmc_group/$views/fmc_group_fast.lib" }
 report = "build/signoff/fmc_group/report.json"
 
 # Scan chain ends in functional mode: each keeps its tree's port budget

@@ -17,11 +17,17 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/fmc_group.
 export SDC_FILE ?= $(PROJECT_ROOT)/sdc/fmc_top.func.sdc
 
 # FIFO SRAM and partition views
-# The partition views are the ones its flow writes with group-abstract.
+# The back end reads the views of the routed partition (group-views). The
+# early synthesis in CI reads those of the placed one (group-abstract).
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
-GROUP_VIEWS = $(PROJECT_ROOT)/build/fmc_group/views
+GROUP_VIEWS ?= $(PROJECT_ROOT)/build/fmc_group/views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(GROUP_VIEWS)/fmc_group.lef
+
+# Layouts merged into the GDS
+# The partition's GDS already holds its own SRAMs.
+GROUP_BUILD_GDS = $(PROJECT_ROOT)/build/fmc_group/final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(GROUP_BUILD_GDS)
 
 # The trace SRAM's view only tells the reader that the partition's own SRAM
 # wrapper refers to a black box.
@@ -70,7 +76,9 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The strip is 4.5 mm long, so the root's buffers stand further apart than
+# in a partition, which keeps the top's tree about as deep as the partitions'.
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Threads

@@ -58,6 +58,24 @@ module scan_shift_tb;
   int          length;
   int          failures;
 
+  // Scan enables seen by the flop models
+  // Every flop model calls this at its clock edge. In shift mode no flop may
+  // store its D pin: each one must be a scan flop with its enable high.
+  int          scan_edges = 0;
+  int          enable_misses = 0;
+  int          plain_edges = 0;
+
+  task flop_edge(input bit is_scan, input logic enable);
+    if (!is_scan)
+      plain_edges++;
+    else if (enable !== 1'b1) begin
+      if (enable_misses < 4)
+        $display("Shift: a scan flop was clocked with its scan enable at %b", enable);
+      enable_misses++;
+    end else
+      scan_edges++;
+  endtask
+
   // Advance a 32-bit Galois LFSR
   function automatic logic [31:0] step(logic [31:0] state);
     return {1'b0, state[31:1]} ^ (state[0] ? 32'h8020_0003 : 32'h0);
@@ -126,8 +144,12 @@ module scan_shift_tb;
       if (measured[k] != expected[k] || errors[k] != 0)
         failures++;
     end
+    $display("Scan enables: %0d scan flop edges with the enable high, %0d with it low, %0d edges of flops without scan",
+             scan_edges, enable_misses, plain_edges);
+    if (scan_edges == 0 || enable_misses != 0 || plain_edges != 0)
+      failures++;
     if (failures != 0)
-      $fatal(1, "SCAN SHIFT FAIL: %0d chains wrong", failures);
+      $fatal(1, "SCAN SHIFT FAIL: %0d chains wrong or flops off their chains", failures);
     $display("SCAN SHIFT PASS");
     $finish;
   end
