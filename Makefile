@@ -60,9 +60,27 @@ ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults ear
 include flow/fmc_group_back.mk
 include flow/checks.mk
 
-# Whole sign-off of the partition, from a clean checkout (hours, outside CI)
-# The top's back end is not written yet, so its sign-off run is not part of
-# this target.
+# Whole sign-off of both levels, from a clean checkout (hours, outside CI)
+# Every step runs even when an earlier one fails, and the target fails at
+# the end if any did. The flat checks read both levels' sign-off outputs.
+SIGNOFF_STEPS = \
+  "signoff run signoff/fmc_group.toml --out build/signoff/fmc_group" \
+  "$(MAKE) group-scan-sim" \
+  "$(MAKE) gray-report GRAY_DB=build/signoff/fmc_group/layout/final.odb GRAY_REPORTS=build/reports/routed \
+    GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
+  "$(MAKE) xcheck" \
+  "$(MAKE) top-finish" \
+  "signoff run signoff/fmc_top.toml --out build/signoff/fmc_top" \
+  "$(MAKE) top-scan-sim" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) clock-tree" \
+  "$(MAKE) flat-gray"
+
 .PHONY: signoff
-signoff: group-views group-scan-sim xcheck
-	signoff run signoff/fmc_group.toml --out build/signoff/fmc_group
+signoff: group-views
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! $$step; then echo "== FAILED: $$step"; failed=1; fi; \
+	done; \
+	exit $$failed

@@ -230,10 +230,14 @@ Open
      - In shift mode both trees carry ``scan_clk`` with different insertion,
        so hold repair could put delay on the Gray pointer bits and use up
        the 2.0 ns spread.
-     - Not shown
-     - Open
-     - The Gray-bus report at both corners after the first clock-tree run
-       and hold repair
+     - Shown
+     - Closed. Shift mode missed hold by 0.885 ns into the synchronizers'
+       first stages (second sign-off run). No hold buffer was added there:
+       the shift constraints drop hold into those D pins, because every flop
+       is a scan flop that stores its chain input in shift mode.
+     - The scan shift simulation's enable probes, and the Gray-bus report on
+       the routed partition (spread at most 0.053 ns, arrival at most
+       0.481 ns, slow)
    * - O2
      - Core insertion may come to 4 to 4.5 ns, close to the 5.1 ns cap.
      - Not shown

@@ -194,22 +194,38 @@ signal wires               no signal wire above Metal5
 utilization                52% with 2 points either way
 =========================  ===================================================
 
-Later stages
-------------
+Clock trees and routing
+-----------------------
 
-The clock tree and routing stages follow placement, and they rely on these
-settings in the configuration.
+The partition's back end has four more targets, each with its own stamp.
 
-* ``CTS_CLUSTER_SIZE`` is 8 and ``CTS_BUF_DISTANCE`` is 100 um, because the
-  kit's fanout limit of 8 binds the tree too.
-* ``SKIP_CTS_REPAIR_TIMING`` is 1. After the tree, the stage must set
-  ``::clock_tree_built`` to 1, read the functional SDC again under a path
-  of its own (the stock ``SDC_FILE`` is unset by then), and only then repair
-  timing and legalize. The port delays then count from the built tree.
-* Global routing should reduce Metal2 by 0.65, Metal3 by 0.5 and the layers
-  above by 0.15, and take its experiments at global route.
-* The abstract is written one corner to a session, since a session with
-  several corners gives the fast view the slow clock-to-output.
+=====================  =======================  =======================  ============================================
+Target                 Script                   Result                   Contents
+=====================  =======================  =======================  ============================================
+``group-cts``          ``cts.tcl``              ``4_cts.odb``            lane tree by hand, core tree, early SRAM
+                                                                         clock taps, setup and hold repair
+``group-route``        ``route.tcl``            ``5_2_route.odb``        input diodes, band bridges, SRAM input
+                                                                         drivers, global route, repair, detailed
+                                                                         route, antenna repair
+``group-finish``       ``finish.tcl``           ``final.odb``, ``.gds``  fill cells, netlist, DEF, GDS by KLayout
+``group-views``        ``views.tcl``            ``views/``               LEF and one Liberty view per corner
+=====================  =======================  =======================  ============================================
+
+The lane tree is built by hand, so that the lane input registers stay within
+the 1.0 ns minimum input delay, and the core tree by the tree builder with
+leaves of 8. The SRAM clock pins are taken off the core tree before it is
+built and tapped from it afterwards, about 0.45 ns ahead of the latest flop,
+because the SRAM inputs need up to 1.38 ns of hold at the slow corner. After
+the tree, the stage sets ``::clock_tree_built`` to 1, reads the functional SDC
+again, and only then repairs timing, so the port delays count from the built
+tree. Global routing reduces Metal2 by 0.65, Metal3 by 0.3 (about 0.5 over the
+logic column) and the layers above by 0.15, and detailed routing starts only
+when setup and hold are within 0.1 ns at global route.
+
+The views are written one corner to a session from the routed database,
+extracted with the flow's rules, and from an SDC without driving cells. A
+session with several corners gives the fast view the slow clock-to-output, and
+a driving cell on the clock port would count into every arc.
 
 Placed results
 --------------
@@ -240,9 +256,10 @@ Block flow
 ----------
 
 ``flow/fmc_top.mk`` takes the block through the same stages, and each of its
-targets first brings the partition's abstract up to date with
-``group-abstract``. Until the partition is routed, that abstract comes from
-the placed partition, so every timing figure of the block is an estimate.
+targets first brings the routed partition up to date with ``group-views``, so
+the block is built on the routed partition's views. CI stops the partition at
+placement, so its early check of the block synthesizes against the placed
+partition's views (``group-abstract``) in ``build/fmc_top_early``.
 
 =====================  =========================  =====================================
 Target                 Script                     Contents
@@ -256,14 +273,29 @@ Target                 Script                     Contents
 ``top-pdn``            ``top_pdn.tcl``            TopMetal1 and TopMetal2 grid, joined
                                                   to the partitions' TopMetal1 pins
 ``top-place``          ``place.tcl``              placed and repaired for setup
+``top-cts``            ``top_cts.tcl``            the top's tree, H-trees to the
+                                                  partitions' clock pins, alignment
+``top-route``          ``top_route.tcl``          diodes, global and detailed route
+``top-finish``         ``finish.tcl``             fill cells, netlist, DEF, GDS
 =====================  =========================  =====================================
 
-The outline follows from the partition's abstract. The row is four
-partitions with three channels of 39.84 um (the 40 um limit rounded down to
-the track pitch) and 40.32 um at each end, and the strip above it is 330 um.
-The partitions stand 40 um above the south edge, and the FIFO SRAMs sit on
-either side of the die centre with 80 um between them, pins facing south.
-With the present partition the die is 4,228.32 x 2,109.24 um.
+The row is four partitions with three channels of 39.84 um (the 40 um limit
+rounded down to the track pitch) and 40.32 um at each end, and the strip above
+it is 450 um. The partitions stand 40 um above the south edge, and the FIFO
+SRAMs sit on either side of the die centre with 80 um between them, pins facing
+south. With the routed partition the die is 4,481.76 x 2,230.20 um.
+
+The clock stage takes the four partitions' ``core_clk`` pins off the clock
+net, lets the tree builder build the top's own tree, and then drives the pins
+through an H-tree of ``sg13g2_buf_16`` from the clock mux (a trunk to the
+middle of the row, a branch to each pair and one to each pin). ``scan_clk``
+gets a second H-tree of its own to the partitions' ``scan_clk`` pins. The
+top's tree is then delayed, by delay cells and buffers between the mux and its
+root, until its flops' mean arrival lies at the partition pins' arrival plus
+the middle of the partition's own latency, which the stage reads from the
+slow view (``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``core_clk``). Repair moves the arrivals again, so a last step adds buffers
+at whichever root is early until the two agree within 0.05 ns.
 
 Scan
 ----
@@ -282,6 +314,13 @@ are listed in ``reports/3_scan_chains.rpt``, and the placed netlist is written
 to ``results/3_place.v``.
 
 ``make group-scan-sim`` shifts a marker and a random pattern through every
-chain of that netlist in Icarus and fails on a wrong length or any mismatch.
-``make group-scan-sim-faults`` swaps the scan inputs of two flops in a copy of
-the netlist and requires the simulation to fail.
+chain of the routed netlist (``final.v``) in Icarus and fails on a wrong
+length or any mismatch. Every flop model also reports its scan enable at each
+clock edge, and the simulation fails if any flop is clocked with its enable
+low or has no scan input. The shift constraints rely on that: they drop hold
+into the lane buffer's synchronizer first stages and from its storage to D
+pins, because in shift mode no flop stores its D pin. ``make top-scan-sim``
+shifts all 14 chains of the routed block. ``make group-scan-sim-faults``
+swaps the scan inputs of two flops in a copy of the netlist, and then ties
+one flop's scan enable low in another copy, and requires the simulation to
+fail on each.

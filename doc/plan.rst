@@ -543,8 +543,8 @@ channels between partitions   3 x 40 um     the most allowed, with no cells
                                             in them
 west and east margins         2 x 40 um     as the south margin
 die width                     4,276.16 um   4,076.16 + 120 + 80
-die height                    2,103.28 um   40 + 1,733.28 + 330
-aspect ratio                  2.03          4,276.16 / 2,103.28
+die height                    2,223.28 um   40 + 1,733.28 + 450
+aspect ratio                  1.92          4,276.16 / 2,223.28
 ============================  ============  ==================================
 
 The partitions span y = 40 to 1,773.28 um. Lane k's block pins lie directly
@@ -562,21 +562,24 @@ u_group3    3,217.12 to 4,236.16    3,907.41 to 4,231.36
 Top strip
 ~~~~~~~~~
 
-The strip is the 330 um between the partition row and the north edge. Its
+The strip is the 450 um between the partition row and the north edge. Its
 height is set by the FIFO SRAMs (219.77 um) and the band under their pins, not
-by the top's logic. The top's 10,000 cells, at the partitions' 20.9 um2 a cell,
+by the top's logic. The band carries every partition's frame bus towards the
+merger, about 200 nets from each partition, and at a 330 um strip global
+routing overflowed by about 40,000 in the band's middle, so the band is
+225 um. The top's 10,000 cells, at the partitions' 20.9 um2 a cell,
 come to about 209,000 um2 (an estimate), which is under a fifth of the strip's
 area outside the two SRAMs.
 
 The two FIFO SRAMs are placed R0, pins facing south, on either side of the die
 centre (x = 2,138.08 um) with an 80 um gap between them. They span x = 1,412.59
 to 2,098.08 um and 2,178.08 to 2,863.57 um, and their north edges sit at the
-same 4.8 um core margin as the partitions' (y = 1,878.71 to 2,098.48 um). The
+same 4.8 um core margin as the partitions' (y = 1,998.71 to 2,218.48 um). The
 strip then contains:
 
 * the gap, with the ``core_clk`` pin and the clock root, the 67 frame pins, and
   the frame output register slice next to them;
-* the 105.43 um band under the SRAMs, with the merger's input buffers, the FIFO
+* the 225.43 um band under the SRAMs, with the merger's input buffers, the FIFO
   write and read control, the header and CRC logic, and the deskew controller
   and transmit sequencer at about x = 2,480.8 um;
 * the west end, with the register file and the registers of the fire and
@@ -613,7 +616,7 @@ logic columns, at x = 892.27 + 1,059.04k um. From the block pin the top's tree
 runs down the gap between the FIFO SRAMs and east along the band to
 x = 2,480.8 um, and an H-tree from there reaches all four pins over equal
 lengths of wire. That is about 2.3 mm from the block pin to each partition pin
-(343 um along the band, 330 um down the strip and 1,589 um in the H-tree).
+(343 um along the band, 450 um down the strip and 1,589 um in the H-tree).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~

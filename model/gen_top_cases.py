@@ -38,6 +38,7 @@ OP_CORE_RESET = 0x40
 OP_LANE_RESET = 0x41
 OP_ALL_RESET = 0x42
 OP_JUNK = 0x43
+OP_STOPPED_RESET = 0x44
 OP_WAIT_SEQUENCE = 0x50
 OP_WAIT_QUIET = 0x51
 
@@ -87,6 +88,17 @@ GATE_MARGIN = 20
 HALF_MARGIN = 150
 TRACE_OVERHEAD = 60
 
+# Window after the estimated marker in which a fire ends a held firing
+HELD_FIRST = 5
+HELD_LAST = 15
+
+# Core reset offsets from the fire, swept through a two-block transmit's compression,
+# and the offset at which its first frames are out (measured on the RTL, about 294)
+SWEEP_FIRST = 200
+SWEEP_LAST = 570
+SWEEP_STEP = 10
+SWEEP_FIRST_FRAME = 320
+
 COMPLETE = model.COMPLETE
 BEFORE = model.ABANDON_BEFORE_WRITE
 AFTER = model.ABANDON_AFTER_WRITE
@@ -97,13 +109,14 @@ class ScenarioError(Exception):
 
 
 class Firing:
-    def __init__(self, fire_cycle, words, outcome, cause, timing):
+    def __init__(self, fire_cycle, words, outcome, cause, timing, held=False):
         self.fire_cycle = fire_cycle
         self.words = words
         self.outcome = outcome
         self.cause = cause
         self.timing = timing
         self.checked = False
+        self.held = held
 
 
 class Transmit:
@@ -385,6 +398,13 @@ class Case:
                 raise ScenarioError(f"{self.name}: {what} at {event_cycle} does not cut the gate "
                                     f"{timing['first_write']:.0f}..{timing['end']:.0f} after a write")
             firing.checked = True
+        elif cause == what and outcome == BEFORE and firing.held:
+            # A lane without its marker keeps the other groups held, until their buffers
+            # reach the high-water mark about 13 lane words after the marker
+            if not timing["marker"] + HELD_FIRST <= event_cycle <= timing["marker"] + HELD_LAST:
+                raise ScenarioError(f"{self.name}: {what} at {event_cycle} does not cut the held firing "
+                                    f"after its marker at {timing['marker']:.0f}")
+            firing.checked = True
         elif cause == what and outcome == BEFORE:
             if event_cycle > timing["marker"] - 5:
                 raise ScenarioError(f"{self.name}: {what} at {event_cycle} comes after the marker")
@@ -579,7 +599,8 @@ class Case:
         if not transmit.dropped:
             timing = self.firing_timing(absolute, skews, settings["start"],
                                         settings["blocks"] * model.BLOCK_SAMPLES)
-            transmit.firings.append(Firing(absolute, words, outcome, cause, timing))
+            held = bool(nomark) and cause == "fire"
+            transmit.firings.append(Firing(absolute, words, outcome, cause, timing, held))
             cause_bits = {"timeout": DESKEW, "loss": LOSS, "lane_reset": LANE_RESET, "fire": FIRE_OPEN,
                           "timeout_or_loss": DESKEW | LOSS, "handshake": LANE_RESET, "core_reset": 0,
                           None: 0}[cause]
@@ -670,6 +691,16 @@ class Case:
         self.emit(OP_ALL_RESET, int(together), 2 + 34)
         self.after_core_reset()
 
+    def stopped_reset(self, cycle, stop_ns, optional=()):
+        """Stop core_clk, reset the core for stop_ns, then hold the reset 16 cycles of the restarted clock."""
+        self.at(cycle)
+        self.check_firing_end(self.absolute(cycle), "core_reset")
+        for entry in self.expected:
+            if entry["epoch"] == self.epoch and entry["sequence"] in optional:
+                entry["kind"] = KIND_OPTIONAL
+        self.emit(OP_STOPPED_RESET, stop_ns, 2 + 16)
+        self.after_core_reset()
+
     def junk(self, cycles):
         self.emit(OP_JUNK, cycles, cycles)
 
@@ -684,11 +715,16 @@ class Case:
         folder.mkdir(parents=True, exist_ok=True)
         frames = []
         index = [len(self.expected)]
+        # The index holds the epoch in 4 bits, which the bench unwraps in order
+        previous = 0
         for entry in self.expected:
+            if not 0 <= entry["epoch"] - previous < 16:
+                raise ScenarioError(f"{self.name}: expected frames jump from epoch {previous} to {entry['epoch']}")
+            previous = entry["epoch"]
             offset = len(frames)
             words = entry["words"]
             frames.extend(words)
-            index.append((offset << 44) | (len(words) << 37) | (entry["epoch"] << 33)
+            index.append((offset << 44) | (len(words) << 37) | ((entry["epoch"] % 16) << 33)
                          | (entry["sequence"] << 17) | (entry["channel"] << 13) | (entry["segment"] << 11)
                          | (entry["kind"] << 9) | (entry["choice"] << 4) | entry["option"])
         scans = [(offset << 44) | (start << 32) | (length << 20) for offset, start, length in self.scans]
@@ -715,7 +751,7 @@ def start_case(case, start, blocks, step, tag):
     case.mark()
 
 
-def finish_case(case):
+def final_status(case):
     case.wait_quiet(200)
     case.text("final status and counters")
     case.read(STATUS)
@@ -723,7 +759,122 @@ def finish_case(case):
     case.read(DROP_COUNT)
     case.read(ABANDON_COUNT)
     case.frame_count()
+
+
+def finish_case(case):
+    final_status(case)
     case.end()
+
+
+# Sections that follow a run's own final checks
+
+def odd_gates(case):
+    start_case(case, 1, 3, 16, 0xB0)
+
+    # Two firings each, the second fire clear of the first gate
+    gates = ((1, 3, 16), (77, 5, 200), (3, 31, 255))
+    for number, (start, blocks, step) in enumerate(gates):
+        case.text(f"gate start {start}, {blocks} blocks, step {step}")
+        case.settings(start, blocks, step, 0xB1 + number)
+        case.mark()
+        case.fire(100, 2 * number, 1)
+        sequence = case.fire(300 + 2 * (start + blocks * model.BLOCK_SAMPLES), 2 * number, 1)
+        case.wait_sequence(sequence)
+
+    case.text("gate start 4095, full length")
+    case.settings(4095, 32, 16, 0xB8)
+    case.mark()
+    sequence = case.fire(100, 8, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+
+def held_cut(case):
+    case.set_lanes("echo")
+    start_case(case, 5, 2, 16, 0xC3)
+
+    # Lane 1 loses its marker, and the next fire comes while the other groups are held,
+    # before their high-water mark. A long timeout keeps the deskew controller out of it.
+    case.text("held firing cut by the next fire")
+    case.write(DESKEW_TIMEOUT, 255)
+    case.mark()
+    case.fire(100, 4, 2)
+    case.fire(700, 4, 2, outcome=BEFORE, cause="fire", nomark=(1,))
+    marker = 700 + LEAD_CYCLES + 3
+    sequence = case.fire(marker + 12, 4, 2)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+    case.read(ABANDON_COUNT)
+    case.write(STATUS, FIRE_OPEN)
+    case.write(DESKEW_TIMEOUT, 16)
+
+
+def stopped_clock_resets(case):
+    start_case(case, 0, 2, 16, 0x85)
+
+    # The lanes stream on while core_clk is stopped
+    for number, stop_ns in enumerate((20, 300, 2000)):
+        case.text(f"core_clk stopped {stop_ns} ns in reset, block idle")
+        sequence = case.fire(100, 0, 0)
+        case.wait_sequence(sequence)
+        case.stopped_reset(10, stop_ns)
+        case.wait(4)
+        case.read(STATUS)
+        case.write(CONTROL, 1)
+        case.settings(0, 2, 16, 0x86 + number)
+        case.mark()
+        sequence = case.fire(100, 0, 0)
+        case.wait_sequence(sequence)
+        case.read(STATUS)
+        case.read(TX_COUNT)
+
+    case.text("core_clk stopped in reset inside a gate")
+    case.settings(0, 4, 16, 0x89)
+    case.mark()
+    case.fire(100, 3, 1)
+    case.fire(700, 3, 1, outcome=AFTER, cause="core_reset")
+    case.stopped_reset(900, 2000)
+    case.wait(4)
+    case.write(CONTROL, 1)
+    case.settings(0, 4, 16, 0x8A)
+    case.mark()
+    sequence = case.fire(100, 3, 0)
+    case.wait_sequence(sequence)
+    case.read(STATUS)
+
+    case.text("core_clk stopped in reset during compression")
+    case.mark()
+    sequence = case.fire(100, 0, 0)
+    case.stopped_reset(600, 2000, optional=(sequence,))
+    case.wait(4)
+    case.write(CONTROL, 1)
+    case.settings(0, 4, 16, 0x8B)
+    case.mark()
+    sequence = case.fire(100, 0, 0)
+    case.wait_sequence(sequence)
+
+
+def swept_core_resets(case):
+    start_case(case, 0, 2, 16, 0xE1)
+
+    # Step a core reset through the compression of a two-block transmit. Frames that
+    # complete before a reset still count, so each transmit checks the reset before it.
+    # Before the first frame is out, a clean transmit follows the reset instead.
+    for offset in range(SWEEP_FIRST, SWEEP_LAST, SWEEP_STEP):
+        case.text(f"core reset {offset} cycles after the fire")
+        sequence = case.fire(100, 0, 0)
+        case.core_reset(100 + offset, optional=(sequence,))
+        case.wait(4)
+        case.write(CONTROL, 1)
+        case.settings(0, 2, 16, 0xE2)
+        case.mark()
+        if offset < SWEEP_FIRST_FRAME:
+            sequence = case.fire(100, 0, 0)
+            case.wait_sequence(sequence)
+
+    case.text("clean transmit after the last reset")
+    sequence = case.fire(100, 0, 0)
+    case.wait_sequence(sequence)
 
 
 def run_workload():
@@ -804,6 +955,8 @@ def run_settings():
     case.fire(8000, 0, 1)
     sequence = case.fire(12000, 1, 0)
     case.wait_sequence(sequence)
+    final_status(case)
+    odd_gates(case)
     finish_case(case)
     return case
 
@@ -981,6 +1134,8 @@ def run_resets():
     case.read(STATUS)
     sequence = case.fire(400, 1, 0)
     case.wait_sequence(sequence)
+    final_status(case)
+    stopped_clock_resets(case)
     finish_case(case)
     return case
 
@@ -1142,6 +1297,8 @@ def run_cutshort():
     case.text("one firing over the full-scale sums")
     sequence = case.fire(100, 0, 0)
     case.wait_sequence(sequence)
+    final_status(case)
+    held_cut(case)
     finish_case(case)
     return case
 
@@ -1188,6 +1345,8 @@ def run_phases():
     sequence = case.fire(100, 0, 0)
     case.wait_sequence(sequence, 60000)
     case.ready(READY_HIGH)
+    final_status(case)
+    swept_core_resets(case)
     finish_case(case)
     return case
 

@@ -83,12 +83,15 @@ if {[info exists ::env(GRAY_CORNER)]} {
   read_sdc $sdc_file
 
   # Take routed parasitics when given, else estimate them from placement
+  # The pattern may hold a wildcard, which must match exactly one file.
   set spef [string map [list "{corner}" $corner] [setting GRAY_SPEF ""]]
   if {$spef ne ""} {
-    if {![file exists $spef]} {
-      puts "gray-report: missing parasitics $spef"
+    set matches [glob -nocomplain $spef]
+    if {[llength $matches] != 1} {
+      puts "gray-report: parasitics $spef match [llength $matches] files, not one"
       exit 1
     }
+    set spef [lindex $matches 0]
     read_spef $spef
     set parasitics "routed, $spef"
   } else {

@@ -37,6 +37,7 @@ module fmc_top_tb;
   localparam logic [7:0] OP_LANE_RESET = 8'h41;
   localparam logic [7:0] OP_ALL_RESET = 8'h42;
   localparam logic [7:0] OP_JUNK = 8'h43;
+  localparam logic [7:0] OP_STOPPED_RESET = 8'h44;
   localparam logic [7:0] OP_WAIT_SEQUENCE = 8'h50;
   localparam logic [7:0] OP_WAIT_QUIET = 8'h51;
 
@@ -163,6 +164,7 @@ module fmc_top_tb;
   bit junk_start = 1'b0;
   int watchdog_cycles = 200000;
   bit setup_done = 1'b0;
+  bit show_frames = 1'b0;
   logic [31:0] core_random_state;
   logic [31:0] idle_random_state = 32'h2545_F491;
 
@@ -176,6 +178,7 @@ module fmc_top_tb;
   logic [7:0] ready_chance = 8'd128;
   int mark_cycle = 0;
   int core_rise_cycle = 0;
+  bit core_clock_stopped = 1'b0;
 
   // Register handshake state
   int ack_expected_cycle = -1;
@@ -269,6 +272,7 @@ module fmc_top_tb;
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
       $display("core_clk period %0.3f ns", core_period_ns);
     end
+    show_frames = $test$plusargs("show_frames");
     folder = {"tests/cases/top/", test_name, "/"};
     $display("run %s from %s", test_name, folder);
 
@@ -285,12 +289,16 @@ module fmc_top_tb;
     if (expect_count >= INDEX_DEPTH) begin
       fail("expected frame index too large");
     end
+    // The index holds the reset epoch in 4 bits. Entries come in epoch order, less
+    // than 16 epochs apart, so the count can be unwrapped.
     for (int i = 0; i < expect_count; i++) begin
       logic [63:0] entry;
+      int previous;
       entry = index[i + 1];
+      previous = (i == 0) ? 0 : expect_epoch[i - 1];
       expect_offset[i] = int'(entry[63:44]);
       expect_length[i] = int'(entry[43:37]);
-      expect_epoch[i] = int'(entry[36:33]);
+      expect_epoch[i] = previous + ((int'(entry[36:33]) - previous) & 15);
       expect_sequence[i] = int'(entry[32:17]);
       expect_channel[i] = int'(entry[16:13]);
       expect_segment[i] = int'(entry[12:11]);
@@ -363,11 +371,12 @@ module fmc_top_tb;
   end
 
   // Clocks
+  // A stopped core_clk finishes its high phase and then stays low.
   initial begin
     wait (setup_done);
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_stopped) core_clk = ~core_clk;
     end
   end
 
@@ -570,6 +579,10 @@ module fmc_top_tb;
     end
     frames_this_epoch++;
     frames_total++;
+    if (show_frames) begin
+      $display("[%0d] frame seq %0d chan %0d seg %0d, %0d words", cycle, sequence_number, channel, segment,
+               received_length);
+    end
     if (sequence_complete(epoch, sequence_number)) begin
       $display("[%0d] seq %0d complete, %0d frames matched so far", cycle, sequence_number, frames_total);
       finish_measures(epoch, sequence_number);
@@ -831,6 +844,28 @@ module fmc_top_tb;
       end
       pending[next] = 1'b0;
     end
+    $display("[%0d] reset released", cycle);
+    @(negedge core_clk);
+  endtask
+
+  // Core reset asserted while core_clk is stopped and the lanes stream on. The
+  // reset is held for its minimum length after the clock restarts.
+  task automatic stopped_clock_reset(input int stop_ns);
+    @(negedge core_clk);
+    core_clock_stopped = 1'b1;
+    #(core_period_ns);
+    core_rst_n = 1'b0;
+    epoch++;
+    frames_this_epoch = 0;
+    for (int k = 0; k < 4; k++) last_key[k] = {12'd0, 4'(epoch), 48'd0};
+    checks_on = 1'b1;
+    $display("[%0d] core_clk stopped, reset asserted for %0d ns before the clock restarts", cycle, stop_ns);
+    #(real'(stop_ns));
+    core_clock_stopped = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    core_rise_cycle = cycle;
     $display("[%0d] reset released", cycle);
     @(negedge core_clk);
   endtask
@@ -1164,6 +1199,10 @@ module fmc_top_tb;
 
         OP_JUNK: begin
           drive_junk(int'(command[31:0]));
+        end
+
+        OP_STOPPED_RESET: begin
+          stopped_clock_reset(int'(command[31:0]));
         end
 
         OP_WAIT_SEQUENCE: begin

@@ -52,10 +52,12 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Floorplan
 # The partitions stand in a row 40 um above the south edge with 40 um
 # channels, and the strip above them holds the FIFO SRAMs and the top's
-# logic.
+# logic. The strip is 450 um, so that the band under the SRAMs is about
+# 225 um: at 330 um global routing overflowed by 40,000 in the band's middle,
+# where every partition's frame bus crosses towards the merger.
 export PARTITION_OFFSET = 40
 export PARTITION_CHANNEL = 40
-export TOP_STRIP = 330
+export TOP_STRIP = 450
 export FIFO_GAP = 80
 export MACRO_HALO = 4
 export CORE_MARGIN = 4.8
@@ -79,6 +81,7 @@ export CTS_CLUSTER_SIZE = 8
 # The strip is 4.5 mm long, so the root's buffers stand further apart than
 # in a partition, which keeps the top's tree about as deep as the partitions'.
 export CTS_BUF_DISTANCE = 300
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Threads

@@ -151,6 +151,8 @@ puts "Partitions: [llength $core_pins] core_clk pins taken off [$core_root getNa
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $max_fanout \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 \
   -repair_clock_nets

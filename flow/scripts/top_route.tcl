@@ -39,6 +39,100 @@ puts "Placed $count diodes at gates that the partitions drive"
 detailed_placement
 global_connect
 
+# Drive the ports in the channels strongly
+# A chain port in a channel joins a partition's north-edge pin along the
+# channel, where no cell may stand, so repair can only put that wire's
+# buffers far away. Each such wire loses the buffers between its port
+# buffer and the partition pin, gets one sg13g2_buf_16 at its north end
+# (an output) or at the port (an input), and is kept from repair.
+set channels {}
+set group_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fmc_group"} {
+    lappend group_boxes [$inst getBBox]
+  }
+}
+set group_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $group_boxes]
+foreach west [lrange $group_boxes 0 end-1] east [lrange $group_boxes 1 end] {
+  lappend channels [list [$west xMax] [$east xMin]]
+}
+proc other_side {inst iterm} {
+  set name [[$iterm getMTerm] getName]
+  return [$inst findITerm [expr {$name eq "A" ? "X" : "A"}]]
+}
+set die_bottom [[$block getDieArea] yMin]
+set driven 0
+set channel_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] > $die_bottom + 2000} {
+    continue
+  }
+  set in_channel 0
+  foreach channel $channels {
+    if {$x > [lindex $channel 0] && $x < [lindex $channel 1]} {
+      set in_channel 1
+    }
+  }
+  if {!$in_channel} {
+    continue
+  }
+  # Walk from the port through single buffers to the partition pin
+  set net [$bterm getNet]
+  set from ""
+  set buffers {}
+  set group_pin ""
+  for {set step 0} {$step < 20 && $group_pin eq ""} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $from} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "fmc_group"} {
+        set group_pin $iterm
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [$net getITerms]] <= 2} {
+        set next $iterm
+      }
+    }
+    if {$group_pin ne "" || $next eq ""} {
+      break
+    }
+    lappend buffers [$next getInst]
+    set from [other_side [$next getInst] $next]
+    set net [$from getNet]
+  }
+  if {$group_pin eq "" || [llength $buffers] == 0} {
+    error "port [$bterm getName] in a channel does not reach a partition pin through buffers"
+  }
+  # Keep the port buffer and remove the rest
+  set port_buffer [lindex $buffers 0]
+  set names [lmap inst [lrange $buffers 1 end] {$inst getName}]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  set long_net [[$group_pin getNet] getName]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lassign [$group_pin getAvgXY] found pin_x pin_y
+    insert_buffer -net [get_nets $long_net] -load_pins [get_pins "[$port_buffer getName]/A"] \
+      -buffer_cell sg13g2_buf_16 -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 + 10.0}]] \
+      -buffer_name channel_driver
+    set long_net [[[$port_buffer findITerm A] getNet] getName]
+  } else {
+    replace_cell [get_cells [$port_buffer getName]] sg13g2_buf_16
+  }
+  set_dont_touch [get_nets $long_net]
+  lappend channel_nets $long_net
+  incr driven
+}
+puts "Channel ports: $driven wires driven from one end and kept from repair"
+detailed_placement
+global_connect
+
 # Set the routing layers
 # Metal2 and Metal3 are reduced hard, since crowding them slows detailed
 # routing far more than it helps global routing.
@@ -55,9 +149,10 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
 # Repair on global-route parasitics
-# The scan enable and chain inputs are free meanwhile, so that shift paths
-# get hold repair too.
-set scan_ports [get_ports {scan_en scan_in[*]}]
+# The scan enable, test mode and chain inputs are free meanwhile, so that
+# shift paths get hold repair too and the test mode net, which reaches the
+# clock mux, the reset bypasses and all four partitions, gets buffered.
+set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
 estimate_parasitics -global_routing
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
@@ -66,12 +161,19 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+# Legalize the new buffers
+# Repair can put a long wire's buffers over a partition, so they may move
+# by up to a partition's width to the nearest row.
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
 set_case_analysis 0 $scan_ports
 
 # Repair antennas on the global routes
+# The channel wires are free again, since a diode may go on them.
+foreach name $channel_nets {
+  unset_dont_touch [get_nets $name]
+}
 repair_antennas $diode -iterations 5
 check_placement -verbose
 global_connect
