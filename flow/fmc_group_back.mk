@@ -1,6 +1,6 @@
 # Partition fmc_group back-end targets
 
-GROUP_BACK_TARGETS = group-cts group-route group-finish group-views
+GROUP_BACK_TARGETS = group-cts group-route group-finish group-views group-picture-routed
 
 ifndef GROUP_STAGE_MAKE
 
@@ -42,5 +42,11 @@ group-views: group-finish
 	  for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner $(GROUP_OPENROAD) -log $(LOG_DIR)/7_views_$$corner.log $(FLOW_SCRIPTS)/views.tcl || exit 1; \
 	  done)
+
+# Draw the routed partition
+group-picture-routed: group-finish
+	PICTURE_DB=$(FINAL_DIR)/final.odb PICTURE_FILE=$(REPORTS_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(GROUP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+	convert $(REPORTS_DIR)/final.png -resize 400x -colors 64 PNG8:runs/fmc_group_routed.png
 
 endif

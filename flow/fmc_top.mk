@@ -1,6 +1,6 @@
 # Block fmc_top flow targets
 
-TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture top-cts top-route top-finish
+TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture top-cts top-route top-eco top-finish top-picture-routed
 
 ifndef TOP_STAGE_MAKE
 
@@ -118,9 +118,23 @@ top-route: top-cts
 	$(call top_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_route.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_route.log $(FLOW_SCRIPTS)/top_route.tcl)
 
-top-finish: top-route
-	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),route,$(FINAL_DIR)/final.gds,\
+# Repair on the extracted wires
+# The ECO writes its database as 5_2_route.odb in a folder of its own, and
+# the finish stage reads it from there.
+export ECO_DIR = $(TOP_BUILD)/eco
+top-eco: top-route
+	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/top_eco.tcl)
+
+top-finish: top-eco
+	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),eco,$(FINAL_DIR)/final.gds,\
 	  rm -f $(FINAL_DIR)/final.gds && \
-	  $(TOP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
+	  RESULTS_DIR=$(ECO_DIR) $(TOP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
+
+# Draw the routed block
+top-picture-routed: top-finish
+	PICTURE_DB=$(FINAL_DIR)/final.odb PICTURE_FILE=$(REPORTS_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+	convert $(REPORTS_DIR)/final.png -resize 600x -colors 64 PNG8:runs/fmc_top_routed.png
 
 endif

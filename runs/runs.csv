@@ -13,3 +13,9 @@ route-4,ce3f6fd,fmc_group,global route (failed),,,,,1838,,,,,66 band gates moved
 route-5,ce3f6fd,fmc_group,global route,,,,,0,,,,,bridges; Metal3 0.3 with the logic column taken back to about 0.5
 signoff-2,dda9008,fmc_group,full sign-off run,0.262,0.000,,-0.885,0,0,427620,25754,81.2,func meets setup and hold at every corner; shift hold misses on the write pointer synchronizer; stale pending rows fail
 signoff-3,bad4ea2,fmc_group,full sign-off run,0.262,0.000,,0.033,0,0,427620,25754,81.2,shift hold exceptions into the synchronizers and storage reads backed by the scan enable probes; SIGNOFF PASS
+place-4,f334474,fmc_top,placement with scan,0.147,0.000,4.557,,,,372349,22045,23.0,routed partition views; strip 330 um
+route-1,f334474,fmc_top,global route (failed),,,,,40446,,,,,band under the FIFO SRAMs too narrow; overflow spills into the middle partitions (two-iteration probe)
+place-5,9fe8e1c,fmc_top,placement with scan,0.012,0.000,,,,,371304,21879,17.2,strip 450 um; probe overflow 33 after two iterations
+cts-1,9fe8e1c,fmc_top,clock tree,0.017,0.000,,0.051,,,,,,top flops 3.80 to 4.41 ns; partition pins 1.90 ns (slow estimate)
+route-2,9fe8e1c,fmc_top,global route (failed),-0.307,-0.551,,0.101,0,,,,,long-wire buffers legalized far from the channel wires of two chain outputs
+route-3,9fe8e1c,fmc_top,detailed route,0.133,0.000,,0.085,0,0,399908,23585,,channel wires driven from one end; figures at global route; 0 router and antenna violations
