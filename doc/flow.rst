@@ -275,7 +275,10 @@ Target                 Script                     Contents
 ``top-place``          ``place.tcl``              placed and repaired for setup
 ``top-cts``            ``top_cts.tcl``            the top's tree, H-trees to the
                                                   partitions' clock pins, alignment
-``top-route``          ``top_route.tcl``          diodes, global and detailed route
+``top-route``          ``top_route.tcl``          diodes, channel wire drivers,
+                                                  global and detailed route
+``top-eco``            ``top_eco.tcl``            repair on the block's own
+                                                  extraction, all wires routed again
 ``top-finish``         ``finish.tcl``             fill cells, netlist, DEF, GDS
 =====================  =========================  =====================================
 
@@ -296,6 +299,15 @@ the middle of the partition's own latency, which the stage reads from the
 slow view (``min_clock_tree_path`` and ``max_clock_tree_path`` of
 ``core_clk``). Repair moves the arrivals again, so a last step adds buffers
 at whichever root is early until the two agree within 0.05 ns.
+
+The route stage drives each chain port's wire in a channel from one strong
+buffer, because no cell may stand in a channel and repair would otherwise
+put the wire's buffers far away. The ECO stage then extracts the routed
+block, puts a buffer beside each FIFO SRAM input, repairs slew, load, setup
+and hold with margins for the max RC that sign-off reads, and routes every
+signal wire again. It writes its database to ``build/fmc_top/eco``, where the
+finish stage reads it, before its final extraction, which would drop the
+router's patches.
 
 Scan
 ----

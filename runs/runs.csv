@@ -19,3 +19,8 @@ place-5,9fe8e1c,fmc_top,placement with scan,0.012,0.000,,,,,371304,21879,17.2,st
 cts-1,9fe8e1c,fmc_top,clock tree,0.017,0.000,,0.051,,,,,,top flops 3.80 to 4.41 ns; partition pins 1.90 ns (slow estimate)
 route-2,9fe8e1c,fmc_top,global route (failed),-0.307,-0.551,,0.101,0,,,,,long-wire buffers legalized far from the channel wires of two chain outputs
 route-3,9fe8e1c,fmc_top,detailed route,0.133,0.000,,0.085,0,0,399908,23585,,channel wires driven from one end; figures at global route; 0 router and antenna violations
+signoff-t1,9fe8e1c,fmc_top,full sign-off run (stopped in DRC),-0.317,-0.430,,-0.189,0,,,,,shift hold on the top chain inputs; 41 loads over; unread inputs and crossings unlisted; gatesim fails
+eco-1,851bcf1,fmc_top,ECO on extracted wires,0.299,0.000,,0.055,0,0,,,,nominal extraction; FIFO SRAM inputs up to 0.92 ns of slew after rerouting
+signoff-t2,851bcf1,fmc_top,full sign-off run (stopped in DRC),-0.030,-0.030,,,0,,,,,8,384 Min_Area markers: extraction before write_db dropped the router patches
+eco-2,851bcf1,fmc_top,ECO on extracted wires,0.296,0.000,,0.067,0,0,,,,buffers at the FIFO SRAM inputs; database written before extraction
+signoff-t3,851bcf1,fmc_top,full sign-off run,-0.297,-0.332,,0.033,0,,,,,routing clean; setup on the stream-buffer read pointer and 9 loads over; gatesim fails; flat shift hold -0.780 ns

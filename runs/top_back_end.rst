@@ -155,3 +155,75 @@ router, antenna violations    0, 0            0, 0            0
 The remaining electrical pins after the ECO are one long-wire buffer
 (``wire12868``, 2.69 ns of slew, 0.43 pF), one fanout buffer with 12 loads
 and one driver at 0.60 pF.
+
+The first ECO wrote its database after the report's extraction, which drops
+the router's patches, and the second block run (stopped in DRC) read:
+
+::
+
+  fail rules/Min_Area/Metal2: 8384 in .../routing/violations.txt
+
+The database is now written before that extraction. The ECO's margins were
+raised to 40% on slew and 50% on load and 0.15 ns on setup for the third
+run.
+
+Third sign-off run
+------------------
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+slack                  func setup -0.297 ns (slow), 2 endpoints, from
+                       ``u_merger.g_stream[1].u_buffer.read_pointer[0]``; every
+                       hold and shift figure met
+electrical             9 loads and 2 slews over at the slow corner, worst
+                       ``wire12926/X`` 402 fF against 300 fF
+gatesim                2 of 24 items pass (see below)
+mutants                open, 25 of 30
+routing, ir, lvs       pass
+others                 pass, DRC as the README states
+=====================  ==========================================================
+
+The ECO's own nominal extraction read +0.296 ns on the same setup path, and
+sign-off reads -0.297 ns with max RC. The path starts at a read pointer
+whose fanout buffer drives 11 loads, which repair created and left over
+the fanout limit. The load misses are long-wire buffers that the ECO's
+repair added before all wires were routed again. Both need a second round
+on the sign-off parasitics, which was not run.
+
+The block's gate-level simulation passes with all registers starting at
+one and with seed 3, and fails with seeds 1 and 2 on the synthesized and
+the final netlist alike. With seed 1 the workload run receives frames only
+from ``u_group1`` and ``u_group3``. The RTL bench built by the same command
+passes with the same seeds, and equivalence passes, so the cause lies in
+how the netlist starts up in that simulation. It was not found.
+
+Flat checks on the third run's outputs
+---------------------------------------
+
+``make flat-timing`` reads both levels' final netlists and extracted
+parasitics in one session a corner and mode:
+
+=======  ======  ===========  ===========  ==================
+Corner   Mode    Setup WNS    Hold WNS     Failing endpoints
+=======  ======  ===========  ===========  ==================
+slow     func    -0.297 ns    +0.128 ns    2
+slow     shift   +7.874 ns    -0.780 ns    1,004
+fast     func    +2.582 ns    +0.033 ns    0
+fast     shift   +7.948 ns    -0.241 ns    621
+=======  ======  ===========  ===========  ==================
+
+The shift-mode hold misses run from the partitions' status registers into
+the top's flops. In shift mode the partitions' registers take ``scan_clk``
+through its own H-tree and the partitions' muxes, about 1 ns away from the
+top's tree, while the block run times the partitions by their functional
+views and does not see it. Balancing the ``scan_clk`` H-tree against the
+top's tree is the next fix.
+
+``make clock-tree``: ``core_clk`` reaches all 13,850 flops and SRAM clock pins
+within 4.028 ns (limit 5.1) with 0.533 ns of skew (limit 0.7) at the slow
+corner, and 1.711 ns and 0.234 ns at the fast one. Each ``lane_clk`` reaches
+its 877 sinks within 1.257 ns with 0.445 ns of skew (slow). ``make flat-gray``:
+all eight Gray buses have a spread of at most 0.053 ns and a delay of at
+most 0.481 ns (slow). These two scripts fail only on the missing
+``report.json`` of an unfinished block run.
