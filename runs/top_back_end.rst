@@ -181,7 +181,7 @@ electrical             9 loads and 2 slews over at the slow corner, worst
 gatesim                2 of 24 items pass (see below)
 mutants                open, 25 of 30
 routing, ir, lvs       pass
-others                 pass, DRC as the README states
+drc, levels, others   pass (DRC 5,174 s); verdict SIGNOFF FAIL, recorded
 =====================  ==========================================================
 
 The ECO's own nominal extraction read +0.296 ns on the same setup path, and

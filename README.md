@@ -51,18 +51,17 @@ same block run.
 | Gray buses, all 8, routed | spread 2.0 ns, 8.0 ns | spread at most 0.053 ns, at most 0.481 ns (slow) | `make flat-gray` |
 | static IR drop per rail | 1.5% per level | partition 0.10% (VDD), 0.06% (VSS); block passes | signoff-3, block run 3 |
 | slew, load, fanout | within limits | partition clean; block 9 loads and 2 slews over (miss) | signoff-3, block run 3 |
-| DRC, LVS, antennas | clean | partition clean; block LVS and antennas clean, DRC see below | signoff-3, block run 3 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-3, block run 3 |
 | gate-level simulation | every run passes | partition passes; block 2 of 24 (miss, random start values) | signoff-3, block run 3 |
 
 Open items stand in `signoff/pending`, one row each: the block's setup miss,
 its load and slew misses, its gate-level simulation with random start
-values, the flat shift-mode hold miss and the block's mutant score. The block's DRC
-had not finished in the third run when these figures were written, so the
-block has no DRC figure and no row in `runs/signoff.csv` yet; the partition's
-DRC is clean.
-The flat scripts also fail while the block's sign-off output has no
-`report.json`, which a finished run writes; their figures above are those of
-the same layout.
+values, the flat shift-mode hold miss and the block's mutant score. The third block
+run ended with SIGNOFF FAIL (26 checks passed; gatesim, slack and
+electrical failed; mutants open) and is recorded in `runs/signoff.csv`.
+The flat scripts were run while the block's run was still in DRC, so they
+failed on its missing `report.json` as well; their figures above are those of
+the same layout, and they were not run again after it finished.
 
 ## Documents
 
