@@ -59,6 +59,9 @@ top-scan-sim: top-finish
 ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
+include flow/release.mk
+include flow/em.mk
+include flow/handoff.mk
 
 # Whole sign-off of both levels, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
@@ -71,10 +74,16 @@ SIGNOFF_STEPS = \
   "$(MAKE) xcheck" \
   "$(MAKE) top-finish" \
   "signoff run signoff/fmc_top.toml --out build/signoff/fmc_top" \
+  "$(MAKE) eco-timing" \
+  "$(MAKE) eco-timing-faults" \
   "$(MAKE) top-scan-sim" \
+  "$(MAKE) release-check-gates" \
+  "$(MAKE) release-check-faults" \
   "$(MAKE) flat-timing" \
   "$(MAKE) clock-tree" \
-  "$(MAKE) flat-gray"
+  "$(MAKE) flat-gray" \
+  "$(MAKE) em-check" \
+  "$(MAKE) em-check-faults"
 
 .PHONY: signoff
 signoff: group-views

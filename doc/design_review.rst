@@ -197,8 +197,12 @@ Other changes
      - Moderate
      - The specification counts the stages one by one (Release to first
        write), seven of them and one spare.
-     - No run yet. The benches cannot see an SRAM write, so a check on the
-       RTL simulation is still to be written.
+     - Closed. A monitor bound into the block bench (tests/release) checks
+       on every firing of the workload run that ``ctl_release`` reaches the
+       four partitions in the same cycle and that every accumulator SRAM's
+       first write follows it within 8 cycles, counting the release cycle as
+       the first. The worst is 7 cycles at RTL and on the routed top's
+       netlist (``FIGURE release_to_write_cycles 7``).
    * - A10
      - A fire during an open gate, or a gate running past the next fire, had
        no defined outcome.

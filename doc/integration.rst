@@ -225,9 +225,45 @@ Pin              Functional        Scan shift
 ``scan_in``      0                 chain inputs
 ===============  ================  ===============================
 
-The 14 chains are listed in the specification (Scan). Only the functional and
-shift modes are timed. Capture with ``test_mode`` high is not a timed mode of
-the block.
+The 14 chains are listed in the specification (Scan). Their lengths in the
+routed netlists are below, and every chain shifts one bit per ``scan_clk``
+cycle with ``scan_en`` high.
+
+==========================  =========================  ==============
+Chain                       Pins                       Length (flops)
+==========================  =========================  ==============
+partition k, core tree      ``scan_in[3k]``,           1,315
+                            ``scan_out[3k]``
+partition k, core tree      ``scan_in[3k+1]``,         1,308
+                            ``scan_out[3k+1]``
+partition k, lane tree      ``scan_in[3k+2]``,         877
+                            ``scan_out[3k+2]``
+top                         ``scan_in[12]``,           1,661
+                            ``scan_out[12]``
+top                         ``scan_in[13]``,           1,661
+                            ``scan_out[13]``
+==========================  =========================  ==============
+
+Only the functional and shift modes are timed. Capture, with ``scan_en`` low
+and every tree on ``scan_clk``, is not a mode of the specification and is not
+signed off. In capture the lane tree and the core tree of each partition run
+on the same ``scan_clk`` edge with latencies about 1.1 ns apart, so the lane
+buffer's crossings become paths inside one clock that no constraint bounds
+and that miss hold. Your pattern generator must therefore mask the captured
+value (treat it as unknown) of these flops in every partition:
+
+* the first stages of the lane buffer's four synchronizers
+  (``u_lane_buffer.u_write_sync.stage1``, ``u_running_sync.stage1``,
+  ``u_read_sync.stage1`` and ``u_stop_sync.stage1``, every bit), and
+* every core-side flop whose input cone holds the lane buffer's storage
+  (``u_lane_buffer.g_entry*.entry_data``) through its read multiplexer
+  (``head_word``, ``head_mark`` and ``head_gap``), which covers the gate
+  reader's state and counters, the status flags that it sets and the
+  accumulators' input registers. The pattern generator finds them by tracing
+  the cone.
+
+Shift itself is safe, because with ``scan_en`` high every flop stores its
+chain input and never its functional input.
 
 What the SoC must guarantee
 ---------------------------

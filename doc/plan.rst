@@ -453,6 +453,25 @@ gate word of a transmit at the lane pins to its last output word, for a full
 last gate word by a few cycles, so this count is slightly above the
 specified one. The limit is the 5,000-cycle pulse period.
 
+Size
+~~~~
+
+The requirements estimate about 17,000 standard cells a partition and about
+10,000 for the top's own logic, some 78,000 in all. The first synthesis with
+a predictor order of 2 (``ORDER``) gave about 18,500 logic cells a partition
+and about 17,200 for the top, some 91,000 in all, and these are the planned
+sizes from then on. The partition is about 9% over its estimate, which no
+predictor order in the accepted range removes. The top is 70% over its
+estimate because of the merger's four input buffers, the completion queue and
+the CRC over the 64-bit output word, none of which the estimate counted in
+full. Nothing was cut or padded to meet either figure.
+
+Sign-off holds each level's synthesized count to 1.5 times a ceiling set at
+twice that level's own estimate (34,000 and 20,000 cells), because synthesis
+settings alone move the count by about half. The ceiling is not the planned
+size. The counts from synthesis to the routed database, by kind of cell, are
+tabulated in the project's run records.
+
 Floorplan
 ---------
 

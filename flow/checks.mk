@@ -144,3 +144,12 @@ flat-gray-faults:
 	$(call flat_expect_fail,flat_gray,$(GRAY_FAULTS_FLAT),stretched_bit,FLAT_GROUP_SPEF=$(GRAY_FAULTS_FLAT)/stretched_bit_{corner}.spef,slow: [a-z_0-9]* read: spread [0-9.]* ns above 2.0 ns)
 	$(call flat_expect_fail,flat_gray,$(GRAY_FAULTS_FLAT),missing_corner,FLAT_FAST_LIBS=$(GRAY_FAULTS_FLAT)/no_such.lib,fast: missing input: .*no_such.lib)
 	@echo "flat-gray faults: every bad input failed the check"
+
+# Block ECO timing against sign-off's
+# The ECO's own reports of each mode and corner must agree with the sign-off
+# run within 20 ps on its ten worst endpoints of each side.
+eco-timing:
+	python3 scripts/compare_eco_timing.py build/fmc_top/reports build/signoff/fmc_top/timing
+
+eco-timing-faults:
+	scripts/test_compare_eco_timing.sh build/fmc_top/reports build/signoff/fmc_top/timing

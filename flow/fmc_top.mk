@@ -122,9 +122,17 @@ top-route: top-cts
 # The ECO writes its database as 5_2_route.odb in a folder of its own, and
 # the finish stage reads it from there.
 export ECO_DIR = $(TOP_BUILD)/eco
+# Each mode and corner is then timed in a session of its own, as sign-off
+# times it, for scripts/compare_eco_timing.py.
+ECO_REPORT = $(TOP_OPENROAD) $(FLOW_SCRIPTS)/eco_report.tcl
 top-eco: top-route
-	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
-	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/top_eco.tcl)
+	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
+	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/top_eco.tcl && \
+	  for mode in func shift; do for corner in slow fast; do \
+	    REPORT_CORNER=$$corner REPORT_SDC=$(PROJECT_ROOT)/sdc/fmc_top.$$mode.sdc \
+	    REPORT_FILE=$(REPORTS_DIR)/eco_timing_$${mode}_$$corner.txt \
+	    $(ECO_REPORT) -log $(LOG_DIR)/5_4_eco_report_$${mode}_$$corner.log || exit 1; \
+	  done; done)
 
 top-finish: top-eco
 	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),eco,$(FINAL_DIR)/final.gds,\

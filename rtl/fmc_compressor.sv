@@ -99,9 +99,12 @@ module fmc_compressor
   end
 
   // Stop the datapath clock while idle
+  // The clock also runs during reset. A simulation whose reset is low from
+  // time zero has no reset edge, and the datapath flops then clear only on a
+  // clock edge.
   fmc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | start),
+    .enable      (busy | start | !rst_n),
     .test_enable (test_enable),
     .gated_clk   (datapath_clk)
   );

@@ -137,9 +137,11 @@ module fmc_top (
   );
 
   // Gate the FIFO control while neither side moves a word
+  // The clock also runs during reset, for the same reason as in the
+  // partition's compressor.
   fmc_clock_gate u_fifo_clock_gate (
     .clk         (core_root),
-    .enable      (merger_busy || output_busy),
+    .enable      (merger_busy || output_busy || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (fifo_clk)
   );

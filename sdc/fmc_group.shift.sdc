@@ -52,4 +52,4 @@ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 set shift_sync_inputs [get_pins -hierarchical {*u_write_sync.stage1*/D *u_running_sync.stage1*/D *u_read_sync.stage1*/D *u_stop_sync.stage1*/D}]
 set_false_path -hold -to $shift_sync_inputs
 set shift_lane_storage [get_cells -hierarchical *u_lane_buffer.g_entry*entry_data*]
-set_false_path -hold -from $shift_lane_storage -to [get_pins -hierarchical */D]
+set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]

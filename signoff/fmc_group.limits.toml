@@ -34,3 +34,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "bench_drain_cycles"
 max = 5000
+
+# Outline at RTL freeze: 1,070.40 x 1,738.80 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1870000

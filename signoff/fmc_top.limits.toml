@@ -77,3 +77,8 @@ output_ns = [0.0, 5.5]
 [[goal]]
 figure = "bench_drain_cycles"
 max = 5000
+
+# Outline at RTL freeze: 4,481.76 x 2,230.20 um, four partitions in a row
+[[goal]]
+figure = "die_area_um2"
+max = 10050000

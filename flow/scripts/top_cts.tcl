@@ -83,9 +83,9 @@ proc late_arrival {iterm} {
 }
 
 # Earliest, mean and latest arrival over the top's own flops
-proc flop_window {} {
+proc flop_window {{clock core_clk}} {
   set times {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {$master eq "fmc_group" || [string match RM_IHPSG13* $master] || [string match *u_clock_gate* [get_full_name $cell]]} {
@@ -104,13 +104,13 @@ proc flop_window {} {
 # Partition latency from the slow view
 # The view gives the partition's own tree as a range from its core_clk pin
 # to its registers and SRAM clock pins. The top's flops aim at the middle.
-proc group_latency {} {
+proc group_latency {{clock_pin core_clk}} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {[string match *fmc_group_slow.lib $lib]} {
       set text [read [open $lib]]
     }
   }
-  set start [string first {pin("core_clk")} $text]
+  set start [string first "pin(\"$clock_pin\")" $text]
   set section [string range $text $start [expr {$start + 2000}]]
   regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $section -> early
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $section -> late
@@ -325,8 +325,60 @@ align_trees $core_pins [lindex $tree_inputs 0] $group_root [expr {($group_early 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 detailed_placement
 check_placement -verbose
-global_connect
 set_case_analysis 0 $scan_ports
+
+# Balance the partitions' scan_clk pins in shift mode
+# In shift mode the top's flops take scan_clk through the clock mux and the
+# top's tree, and the partitions' registers take it through their scan_clk
+# pins and their own muxes, which the slow view puts later than through
+# their core_clk pins. The scan H-tree is delayed, or the mux's scan input
+# if the partitions come late, until the partitions' core registers sit on
+# the top's flops as they do in functional mode. A probe clock on scan_clk
+# with test_mode high gives the shift-mode arrivals.
+lassign [group_latency scan_clk] scan_early scan_late
+set scan_offset [expr {$scan_late - $group_late}]
+set test_port [get_ports test_mode]
+set_case_analysis 1 $test_port
+create_clock -name scan_probe -period 50.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set scan_root {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && [string match group_scan_root_* [[$iterm getInst] getName]]} {
+    set scan_root $iterm
+  }
+}
+set mux_scan_input [$mux findITerm A1]
+set scan_pads 0
+for {set round 0} {$round < 30} {incr round} {
+  estimate_parasitics -placement
+  set pin_arrival 0.0
+  foreach pin $scan_pins {
+    set pin_arrival [expr {max($pin_arrival, [late_arrival $pin])}]
+  }
+  lassign [flop_window scan_probe] early mean late
+  set offset [expr {$mean - $pin_arrival - ($group_early + $group_late) / 2 - $scan_offset}]
+  puts [format "Shift: top flops %.3f ns, partition scan pins %.3f ns, partition registers %.3f ns after them" \
+    $mean $pin_arrival [expr {($group_early + $group_late) / 2 + $scan_offset}]]
+  if {abs($offset) <= 0.05} {
+    break
+  }
+  set root [expr {$offset > 0 ? $scan_root : $mux_scan_input}]
+  lassign [pin_point $root] x y
+  set master [expr {abs($offset) > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set inst [insert_driver [list $root] $master scan_pad_$scan_pads $x [expr {$y - 8.0}]]
+  if {$offset > 0} {
+    set scan_root [$inst findITerm A]
+  } else {
+    set mux_scan_input [$inst findITerm A]
+  }
+  incr scan_pads
+}
+puts "Shift: $scan_pads cells added"
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 $test_port
+detailed_placement
+check_placement -verbose
+global_connect
 
 # Check that every cell reaches the rails
 check_power_grid -net VDD

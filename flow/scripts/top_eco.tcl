@@ -4,18 +4,61 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set block [ord::get_db_block]
-
-# Extract the routed wires
-# Sign-off reads max RC at the slow corner, about 12% above these nominal
-# figures, and the wires are routed again after the repair, so slew and
-# load are repaired with margins of 40% and 50% and setup with 0.15 ns.
-file mkdir $::env(OBJECTS_DIR)
+file mkdir $::env(OBJECTS_DIR) $::env(ECO_DIR)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_spef $::env(OBJECTS_DIR)/eco.spef
+
+# Extract the wires at sign-off's RC corners
+# Sign-off scales the nominal capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one, through the unit line of its SPEF. The same copies
+# are read here, one for each corner, and kept for the timing reports.
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_nominal.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $::env(OBJECTS_DIR)/eco_nominal.spef]
+    set scaled [open $::env(OBJECTS_DIR)/eco_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $scaled $line
+    }
+    close $source
+    close $scaled
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+  }
+}
+
+# Worst slack and electrical misses on the current wires
+proc eco_figures {} {
+  set figures {}
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+      dict set figures $scene.$delay [get_property $path slack]
+    }
+  }
+  set checks $::env(OBJECTS_DIR)/eco_checks.rpt
+  foreach {key check} {slew -max_slew cap -max_capacitance fanout -max_fanout} {
+    report_check_types $check -violators > $checks
+    set channel [open $checks]
+    dict set figures $key [regexp -all {\(VIOLATED\)} [read $channel]]
+    close $channel
+  }
+  return $figures
+}
+proc eco_clean {figures} {
+  foreach key {slow.max slow.min fast.max fast.min} {
+    if {[dict get $figures $key] < 0.0} {
+      return 0
+    }
+  }
+  return [expr {[dict get $figures slew] + [dict get $figures cap] + [dict get $figures fanout] == 0}]
+}
 
 # Note every cell's master and place
 proc cell_states {} {
@@ -25,8 +68,56 @@ proc cell_states {} {
   }
   return $states
 }
-set before [cell_states]
+proc changed_cells {before} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route every signal net again from the incremental global routes
+# Destroying only the touched nets' wires left a non-orthogonal segment
+# behind (DRT-1010), so every signal wire goes. The database is written
+# straight after routing, because extraction drops the router's patches.
+proc route_again {round} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set markers $::env(REPORTS_DIR)/5_3_eco_drc_$round.rpt
+  detailed_route -output_drc $markers -verbose 1
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $markers -verbose 1
+  }
+  global_connect
+  if {![design_is_routed]} {
+    error "some nets are not routed after ECO round $round"
+  }
+  write_db $::env(ECO_DIR)/5_2_route.odb
+  set ::last_markers $markers
+}
+
+set summary [open $::env(REPORTS_DIR)/5_3_eco_summary.rpt w]
+read_extraction
+set figures [eco_figures]
+puts $summary "routed: $figures"
+puts "ECO routed: $figures"
+
+# First round: repair with margins
 global_route -start_incremental
+set before [cell_states]
 
 # Drive every FIFO SRAM input from beside its pin
 # The SRAM inputs allow 0.6 ns of slew. After the wires are routed again
@@ -60,12 +151,19 @@ foreach inst [$block getInsts] {
 }
 puts "FIFO SRAM inputs: $sram_buffers buffers at the pins"
 
+# Keep the weakest buffer off the long wires
+# A sg13g2_buf_1 that repair put on a long top-level wire drove up to
+# 220 fF, with 1.1 ns of delay and a slew near the limit at the slow corner.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # Repair slew, load, setup and hold in functional mode
-# The scan ports are free meanwhile, as in the earlier stages.
+# The scan ports are free meanwhile, as in the earlier stages. The wires
+# move when they are routed again, so this round keeps margins.
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
-repair_design -slew_margin 40 -cap_margin 50 -match_cell_footprint
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -match_cell_footprint
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+detailed_placement -max_displacement {3000 1000}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 set_case_analysis 0 $scan_ports
 
@@ -87,77 +185,60 @@ foreach port [get_ports {scan_in[12] scan_in[13]}] {
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name chain_delay
 }
 
-# Legalize the new and resized cells
+# Legalize the new and resized cells, and route
 detailed_placement -max_displacement {3000 1000}
 check_placement -verbose
+puts $summary "round 1: [changed_cells $before] cells new, resized or moved"
+route_again 1
 
-# Route again every net whose cells changed or moved
-set after [cell_states]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
+# Later rounds: repair what the new wires miss
+# Each round reads the new wires at both corners and repairs only real
+# misses, with no margin, until a round finds nothing to do.
+for {set round 2} {$round <= 4} {incr round} {
+  read_extraction
+  set figures [eco_figures]
+  puts $summary "before round $round: $figures"
+  puts "ECO before round $round: $figures"
+  if {[eco_clean $figures]} {
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  global_route -start_incremental
+  set before [cell_states]
+  unset_case_analysis $scan_ports
+  repair_design -match_cell_footprint
+  detailed_placement -max_displacement {3000 1000}
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+  set_case_analysis 0 $scan_ports
+  detailed_placement -max_displacement {3000 1000}
+  check_placement -verbose
+  set count [changed_cells $before]
+  puts $summary "round $round: $count cells new, resized or moved"
+  if {$count == 0} {
+    global_route -end_incremental
+    break
   }
-}
-# Destroying only the touched nets' wires left a non-orthogonal segment
-# behind (DRT-1010), so every signal wire goes, and the router works from
-# the incremental global routes.
-puts "ECO: [dict size $touched] nets touched, every signal net routed again"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
-}
-global_connect
-if {![design_is_routed]} {
-  error "some nets are not routed after the ECO"
+  route_again $round
 }
 
-# Write the repaired database where the finish stage reads it
-# Extraction drops the router's patches, so the database is written first.
-file mkdir $::env(ECO_DIR)
-write_db $::env(ECO_DIR)/5_2_route.odb
-
-# Report the result on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_spef $::env(OBJECTS_DIR)/eco.spef
-set report $::env(REPORTS_DIR)/5_3_eco_summary.rpt
-set channel [open $report w]
-foreach scene {slow fast} {
-  foreach delay {max min} {
-    set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
-    puts $channel [format "%s %s worst slack %.3f ns" $scene [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
-  }
+# Report the final wires
+# The last database written is the routed one; the SPEF copies of the last
+# extraction feed the timing reports of both modes.
+if {$round > 4} {
+  read_extraction
+  set figures [eco_figures]
 }
+puts $summary "final: $figures"
 set violations 0
-set markers [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
-foreach line [split [read $markers] "\n"] {
+set channel [open $::last_markers]
+foreach line [split [read $channel] "\n"] {
   if {[string match "violation type*" $line]} {
     incr violations
   }
 }
-close $markers
-puts $channel "nets touched [dict size $touched]"
-puts $channel "router_violations $violations"
-puts $channel "antenna_violations [check_antennas]"
 close $channel
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec cat $report]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations [check_antennas]"
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/5_3_eco_summary.rpt
+puts [exec cat $::env(REPORTS_DIR)/5_3_eco_summary.rpt]

@@ -154,17 +154,24 @@ global_route -congestion_iterations 50 -verbose \
 # clock mux, the reset bypasses and all four partitions, gets buffered.
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
+
+# Legalize each design repair at once
+# Repair can put a long wire's buffers over a partition, where the
+# legalizer inside hold repair cannot reach a row (DPL-0036), so they are
+# legalized before hold repair with room to move by up to a partition's
+# width.
 estimate_parasitics -global_routing
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+global_route -start_incremental
 repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
+detailed_placement -max_displacement {3000 1000}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
+detailed_placement -max_displacement {3000 1000}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
 # Legalize the new buffers
-# Repair can put a long wire's buffers over a partition, so they may move
-# by up to a partition's width to the nearest row.
-global_route -start_incremental
 detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
 set_case_analysis 0 $scan_ports
