@@ -62,6 +62,7 @@ include flow/checks.mk
 include flow/release.mk
 include flow/em.mk
 include flow/handoff.mk
+include flow/xcheck_netlist.mk
 
 # Whole sign-off of both levels, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
@@ -72,6 +73,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) gray-report GRAY_DB=build/signoff/fmc_group/layout/final.odb GRAY_REPORTS=build/reports/routed \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
   "$(MAKE) xcheck" \
+  "$(MAKE) xcheck-netlist" \
   "$(MAKE) top-finish" \
   "signoff run signoff/fmc_top.toml --out build/signoff/fmc_top" \
   "$(MAKE) eco-timing" \

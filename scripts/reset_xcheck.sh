@@ -3,11 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/reset_xcheck.sh [--faults] [fmc_top|fmc_group ...]"
+usage="usage: scripts/reset_xcheck.sh [--faults] [--netlist] [fmc_top|fmc_group ...]"
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 out=${XCHECK_OUT:-build/xcheck}
 time_limit=${XCHECK_SECONDS:-300}
 bench=tests/xcheck/reset_xcheck_tb.sv
+group_netlist=${XCHECK_GROUP_NETLIST:-build/fmc_group/results/1_synth.v}
+top_netlist=${XCHECK_TOP_NETLIST:-build/fmc_top/results/1_synth.v}
 cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_models=(
@@ -21,10 +23,12 @@ passed=0
 failed=0
 
 faults=0
+netlist=0
 levels=()
 for argument in "$@"; do
   case $argument in
     --faults) faults=1 ;;
+    --netlist) netlist=1 ;;
     fmc_top|fmc_group) levels+=("$argument") ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -59,7 +63,9 @@ for model in "${kit_models[@]}" "$bench"; do
 done
 mkdir -p "$out"
 
-# List a level's RTL, with optional replacements given as original=copy
+# List a level's RTL or netlists, with optional replacements given as original=copy
+# The top's netlist holds the partition as a black box, so the partition's
+# own netlist is read with it.
 level_files() {
   local level=$1
   shift
@@ -67,11 +73,21 @@ level_files() {
   if [ "$level" = fmc_group ]; then
     design=designs/fmc_group.json
   fi
-  python3 - "$design" "$@" <<'PYTHON'
+  local netlists=""
+  if [ $netlist -eq 1 ]; then
+    netlists=$group_netlist
+    if [ "$level" = fmc_top ]; then
+      netlists="$top_netlist $group_netlist"
+    fi
+  fi
+  XCHECK_NETLISTS=$netlists python3 - "$design" "$@" <<'PYTHON'
 import json
+import os
 import sys
 
-files = json.load(open(sys.argv[1]))["files"]
+files = os.environ["XCHECK_NETLISTS"].split()
+if not files:
+    files = json.load(open(sys.argv[1]))["files"]
 replacements = dict(pair.split("=", 1) for pair in sys.argv[2:])
 unused = set(replacements) - set(files)
 if unused:
@@ -81,7 +97,8 @@ PYTHON
 }
 
 # Compile and run one level, and print its verdict
-# Returns 0 on pass, 1 on a failed check and 2 when the bench could not run.
+# Returns 0 on pass, 1 on a failed check, 2 when the bench could not run and
+# 3 when an input file is missing.
 run_level() {
   local level=$1
   local tag=$2
@@ -95,17 +112,28 @@ run_level() {
   local files
   local name
   if ! files=$(level_files "$level" "$@"); then
-    echo "xcheck: $tag: cannot list the RTL of $level"
+    echo "xcheck: $tag: cannot list the $view of $level"
     return 2
   fi
   for name in $files; do
     if [ ! -f "$name" ]; then
       echo "xcheck: $tag: $name is missing"
-      return 2
+      return 3
     fi
   done
 
-  echo "xcheck: $tag: compiling $level with the kit cell and SRAM models"
+  # Name the netlists read, as the flow rewrites them during the day
+  if [ $netlist -eq 1 ]; then
+    for name in $files; do
+      echo "xcheck: $tag: reading $name, written $(date -r "$name" '+%F %T'), $(wc -c < "$name") bytes"
+    done
+  fi
+
+  # The kit's flops switch Q in zero time, which can let a flop behind a clock
+  # gate take the new value. The netlists matched a copy of the models with
+  # 0.1 ns on Q on every net at 1 ns resolution, so no delay is added.
+  echo "xcheck: $tag: compiling the $view of $level with the kit cell and SRAM models"
+  local start=$SECONDS
   # shellcheck disable=SC2086
   if ! iverilog -g2012 -s reset_xcheck_tb -P reset_xcheck_tb.PARTITION=$partition \
       -o "$image" "$bench" $files "${kit_models[@]}" > "$out/$tag.compile.log" 2>&1; then
@@ -118,10 +146,12 @@ run_level() {
     return 2
   fi
 
-  echo "xcheck: $tag: simulating"
+  echo "xcheck: $tag: compiled in $((SECONDS - start)) s, simulating"
+  start=$SECONDS
   timeout "$time_limit" vvp -n "$image" > "$log" 2>&1
   local status=$?
   sed 's/^/    /' "$log"
+  echo "xcheck: $tag: simulated in $((SECONDS - start)) s"
   if [ $status -eq 124 ]; then
     echo "xcheck: $tag: time-out after $time_limit s"
     return 2
@@ -150,15 +180,84 @@ make_fault() {
   echo "$original=$copy"
 }
 
+# Copy a netlist with the reset pin of one flop tied high
+tie_reset() {
+  local original=$1
+  local flop=$2
+  local copy=$out/faults/$3.v
+  mkdir -p "$out/faults"
+  if ! FLOP=$flop awk '
+      $1 ~ /^sg13g2_dfrbp/ && $2 == ENVIRON["FLOP"] { inside = 1 }
+      inside && /\.RESET_B\(/ && !/\.RESET_B\(1'"'"'/ {
+        sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)")
+        tied++
+      }
+      inside && /\);/ { inside = 0 }
+      { print }
+      END { exit tied != 1 }' "$original" > "$copy"; then
+    echo "xcheck: no flop $flop with a reset net in $original" >&2
+    return 1
+  fi
+  echo "$original=$copy"
+}
+
+view=RTL
+label_suffix=""
+tag_prefix=""
+if [ $netlist -eq 1 ]; then
+  view=netlist
+  label_suffix=" netlist"
+  tag_prefix=netlist_
+fi
+
 if [ $faults -eq 0 ]; then
   for level in "${levels[@]}"; do
-    run_level "$level" "$level"
+    label=$level$label_suffix
+    run_level "$level" "$tag_prefix$level"
     case $? in
-      0) echo "xcheck: $level PASS"; passed=$((passed + 1)) ;;
-      1) echo "xcheck: $level FAIL, an output is unknown after reset"; failed=$((failed + 1)) ;;
-      *) echo "xcheck: $level FAIL, the bench did not run to a verdict"; failed=$((failed + 1)) ;;
+      0) echo "xcheck: $label PASS"; passed=$((passed + 1)) ;;
+      1) echo "xcheck: $label FAIL, an output is unknown after reset"; failed=$((failed + 1)) ;;
+      3) echo "xcheck: $label FAIL, an input file is missing"; failed=$((failed + 1)) ;;
+      *) echo "xcheck: $label FAIL, the bench did not run to a verdict"; failed=$((failed + 1)) ;;
     esac
   done
+elif [ $netlist -eq 1 ]; then
+  # Each tied reset must end in the bench's own failure, never in a compile error
+  fault_names=(group_state top_slice)
+  fault_levels=(fmc_group fmc_top)
+  fault_files=("$group_netlist" "$top_netlist")
+  fault_flops=('\u_gate_reader.state[0]$_DFF_PN0_' '\u_output.slice_count[0]$_DFF_PN0_')
+  for i in "${!fault_names[@]}"; do
+    name=${fault_names[$i]}
+    if [ ! -f "${fault_files[$i]}" ]; then
+      echo "xcheck: fault $name could not be made, ${fault_files[$i]} is missing"
+      failed=$((failed + 1))
+      continue
+    fi
+    if ! replacement=$(tie_reset "${fault_files[$i]}" "${fault_flops[$i]}" "$name"); then
+      echo "xcheck: fault $name could not be made"
+      failed=$((failed + 1))
+      continue
+    fi
+    echo "xcheck: fault $name: ${fault_files[$i]} with RESET_B of ${fault_flops[$i]} tied high"
+    run_level "${fault_levels[$i]}" "netlist_fault_$name" "$replacement"
+    case $? in
+      1) echo "xcheck: fault $name caught"; passed=$((passed + 1)) ;;
+      0) echo "xcheck: fault $name NOT caught"; failed=$((failed + 1)) ;;
+      *) echo "xcheck: fault $name did not run to a verdict"; failed=$((failed + 1)) ;;
+    esac
+  done
+
+  # Expect a missing netlist to fail the run
+  name=missing_netlist
+  rm -f "$out/faults/no_such_netlist.v"
+  echo "xcheck: fault $name: $group_netlist read as $out/faults/no_such_netlist.v"
+  run_level fmc_group "netlist_fault_$name" "$group_netlist=$out/faults/no_such_netlist.v"
+  case $? in
+    3) echo "xcheck: fault $name caught"; passed=$((passed + 1)) ;;
+    0) echo "xcheck: fault $name NOT caught"; failed=$((failed + 1)) ;;
+    *) echo "xcheck: fault $name failed for another reason"; failed=$((failed + 1)) ;;
+  esac
 else
   # Each fault must end in the bench's own failure, never in a compile error
   fault_names=(group_state top_slice)

@@ -60,6 +60,50 @@ proc eco_clean {figures} {
   return [expr {[dict get $figures slew] + [dict get $figures cap] + [dict get $figures fanout] == 0}]
 }
 
+# Upsize the buffers and inverters that miss their load or slew limit
+# Repair judges a net that it has not changed by its own wire estimate,
+# which reads routed long wires low: buffers on the partitions' control
+# nets stood at up to 0.73 pF against 0.6 pF after it had passed them. Each
+# such driver is swapped for the size whose limit covers the load read from
+# the extracted wires, with a quarter to spare.
+proc upsize_violators {} {
+  set checks $::env(OBJECTS_DIR)/eco_violators.rpt
+  set needs [dict create]
+  foreach check {-max_capacitance -max_slew} {
+    report_check_types $check -violators > $checks
+    set channel [open $checks]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> inst pin limit value slack]} {
+        set factor [expr {$check eq "-max_slew" ? 2.0 : 1.25 * $value / $limit}]
+        if {![dict exists $needs $inst] || [dict get $needs $inst] < $factor} {
+          dict set needs $inst $factor
+        }
+      }
+    }
+    close $channel
+  }
+  set swapped 0
+  dict for {name factor} $needs {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} {
+      puts "ECO: $name misses a limit and is no buffer or inverter, left to repair"
+      continue
+    }
+    set target $size
+    while {$target < 16 && $target < $size * $factor} {
+      set target [expr {$target * 2}]
+    }
+    if {$target == $size} {
+      puts "ECO: $name is the largest $kind already"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */sg13g2_${kind}_$target] 0]
+    incr swapped
+  }
+  puts "ECO: $swapped drivers upsized"
+  return $swapped
+}
+
 # Note every cell's master and place
 proc cell_states {} {
   set states [dict create]
@@ -192,8 +236,10 @@ puts $summary "round 1: [changed_cells $before] cells new, resized or moved"
 route_again 1
 
 # Later rounds: repair what the new wires miss
-# Each round reads the new wires at both corners and repairs only real
-# misses, with no margin, until a round finds nothing to do.
+# Each round reads the new wires at both corners and repairs until a round
+# finds nothing to do. Repair's own estimate of an unchanged wire reads
+# low, so the margins stay, and the drivers of the remaining load and slew
+# misses are upsized by the extracted figures.
 for {set round 2} {$round <= 4} {incr round} {
   read_extraction
   set figures [eco_figures]
@@ -204,10 +250,11 @@ for {set round 2} {$round <= 4} {incr round} {
   }
   global_route -start_incremental
   set before [cell_states]
+  upsize_violators
   unset_case_analysis $scan_ports
-  repair_design -match_cell_footprint
+  repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
   detailed_placement -max_displacement {3000 1000}
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin 0.02 -match_cell_footprint
   set_case_analysis 0 $scan_ports
   detailed_placement -max_displacement {3000 1000}
