@@ -271,8 +271,9 @@ What the SoC must guarantee
 * The clocks run within the frequencies above, and each deserializer launches
   its lane data within the lane budget of its own ``lane_clk<k>``.
 * Each reset is held for its minimum length, with the other clocks running.
-* Fire strobes are at least 16 core cycles apart. A closer strobe is ignored
-  and sets ``STATUS.fire_close``. ``fire_tx`` and ``fire_avg`` are valid with
+* Fire strobes are at least 17 core cycles apart. A strobe 1 to 16 cycles
+  after the last one taken is ignored and sets ``STATUS.fire_close``, and
+  strobes while ``CONTROL.enable`` is clear are ignored entirely. ``fire_tx`` and ``fire_avg`` are valid with
   the strobe and keep their values for every firing of a transmit.
 * The pulse period is at least 5,000 core cycles (20 kHz), the period that the
   block is specified for with every channel kept and a full gate. A period

@@ -21,7 +21,8 @@ Port                  Dir    Clock       Meaning
 ``lane_word<k>``      in     lane_clk k  48-bit sample word
 ``lane_mark<k>``      in     lane_clk k  first word of an A-scan
 ``lane_valid<k>``     in     lane_clk k  word and marker are valid
-``fire_strobe``       in     core_clk    one-cycle fire pulse
+``fire_strobe``       in     core_clk    one-cycle fire pulse, taken while
+                                         ``CONTROL.enable`` is set
 ``fire_tx[3:0]``      in     core_clk    transmit element of the fire
 ``fire_avg[3:0]``     in     core_clk    firings per transmit minus one
 ``reg_req``           in     core_clk    one-cycle register request
@@ -146,7 +147,9 @@ Bit    ``STATUS`` field    Set when
 4      ``fire_open``       a fire came while a firing was open
 5      ``early_close``     a transmit closed before its last firing
 6      ``empty``           a transmit closed with no firing summed
-7      ``fire_close``      a fire strobe came within 16 cycles of the last
+7      ``fire_close``      a fire strobe came 1 to 16 cycles after the last
+                           strobe taken, with ``CONTROL.enable`` set, and
+                           was ignored
 11:8   ``overflow``        lane k lost a word outside a firing (bit 8+k)
 =====  ==================  ==============================================
 
@@ -157,3 +160,14 @@ A word moves in every cycle in which ``frame_valid`` and ``frame_ready`` are
 both high. ``frame_valid`` stays high and the word stays unchanged until it
 moves. ``frame_last`` marks the trailer. A frame is a header, its payload
 words and the trailer.
+
+Resets
+------
+
+The specification (Resets) gives the cycle in which each reset ends and in
+which the core ports take their first transfer. After ``lane_rst_n<k>`` rises,
+lane k takes the words sampled from the sixth ``lane_clk<k>`` rising edge on
+and drops every word before it, with ``core_clk`` running at 100 MHz. The lane
+synchronizer releases at the second edge, and the lane side then waits for the
+core side to drop its stop flag, which reaches it through a two-flop
+synchronizer.

@@ -304,9 +304,12 @@ Transmit sequencer
 ~~~~~~~~~~~~~~~~~~
 
 ``fire_strobe`` is a one-cycle pulse with ``fire_tx`` and ``fire_avg``
-(firings per transmit minus one). Fires are taken only while ``CONTROL.enable``
-is set. A strobe within 16 cycles of the previous one is ignored and sets
-``STATUS.fire_close``.
+(firings per transmit minus one). A strobe while ``CONTROL.enable`` is clear is
+ignored entirely. It sets no status bit and starts no guard. Every other strobe
+is taken unless it comes 1 to 16 cycles after the last strobe taken, in which
+case it is ignored and sets ``STATUS.fire_close``. A strobe taken starts this
+guard also when its transmit is then dropped, and an ignored strobe does not
+restart it.
 
 A fire is the first of a transmit when no transmit is open or when
 ``fire_tx`` differs from the open transmit's index. A first fire takes a new
@@ -414,7 +417,12 @@ synchronizer. The lane side clears its write pointer only when it sees the
 stop flag. Writes start again only after the lane reset has ended, the core
 side has seen the end and has dropped the stop flag, and the lane side has
 seen the flag drop. The core reset sets the same stop flag, so neither side of
-a buffer runs while the other is in reset. No port accepts a transfer while
+a buffer runs while the other is in reset. The synchronizer that carries the
+lane's state into ``core_clk`` has no reset, so that the core side leaves its
+reset with the lane's real state and the stop flag drops after a core reset
+only for a running lane. With a reset value of "running", both resets ending
+together dropped the flag for two cycles, and the lane side could write a
+word and then clear its pointer after the core side had read it. No port accepts a transfer while
 the logic behind it is in reset: lane words are dropped, fires and register
 requests are ignored, and no credit or frame word is issued.
 

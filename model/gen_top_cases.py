@@ -521,12 +521,16 @@ class Case:
         if cycle is not None:
             self.at(cycle)
         absolute = self.absolute(self.now)
-        taken = self.enable is True
-        closing = self.last_strobe is not None and absolute - self.last_strobe <= FIRE_GUARD
+
+        # Start the guard only at a strobe taken. A strobe while disabled sets
+        # nothing and starts no guard, and one inside the guard does not extend it.
+        enabled = self.enable is True
+        closing = enabled and self.last_strobe is not None and absolute - self.last_strobe <= FIRE_GUARD
+        taken = enabled and not closing
         if closing:
-            taken = False
             self.set_status(FIRE_CLOSE)
-        self.last_strobe = absolute
+        if taken:
+            self.last_strobe = absolute
         if min(skews) != 0:
             raise ScenarioError(f"{self.name}: the earliest lane must have skew 0")
         stops = stops or {}

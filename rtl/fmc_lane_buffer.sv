@@ -131,14 +131,15 @@ module fmc_lane_buffer
     .sync_out (write_gray_core)
   );
 
-  // The lane is taken as running during a core reset. A lane reset that is
-  // still on shows two cycles later, and until then no word can be written.
+  // Leave this synchronizer out of the core reset, so that the core side leaves
+  // the reset with the lane's real state. A running reset value drops the stop
+  // flag for two cycles when both resets end together, and the lane side can
+  // then write a word and clear its pointer after the core side has read it.
   fmc_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_running_sync (
     .clk      (core_clk),
-    .rst_n    (core_reset_n),
+    .rst_n    (1'b1),
     .async_in (lane_running),
     .sync_out (lane_running_core)
   );
