@@ -108,7 +108,7 @@
       "+test=marker",
       "+test=ready",
       "+test=contend",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=txchange",
       "+test=registers",
       "+test=cutshort",

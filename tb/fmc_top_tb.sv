@@ -33,11 +33,14 @@ module fmc_top_tb;
   localparam logic [7:0] OP_AFTER_RESET = 8'h23;
   localparam logic [7:0] OP_FRAME_COUNT = 8'h24;
   localparam logic [7:0] OP_READY = 8'h30;
+  localparam logic [7:0] OP_READY_SWEEP = 8'h31;
   localparam logic [7:0] OP_CORE_RESET = 8'h40;
   localparam logic [7:0] OP_LANE_RESET = 8'h41;
   localparam logic [7:0] OP_ALL_RESET = 8'h42;
   localparam logic [7:0] OP_JUNK = 8'h43;
   localparam logic [7:0] OP_STOPPED_RESET = 8'h44;
+  localparam logic [7:0] OP_TEST_CLOCK = 8'h45;
+  localparam logic [7:0] OP_LANE_RESET_FIRE = 8'h46;
   localparam logic [7:0] OP_WAIT_SEQUENCE = 8'h50;
   localparam logic [7:0] OP_WAIT_QUIET = 8'h51;
 
@@ -52,6 +55,7 @@ module fmc_top_tb;
   localparam logic [7:0] READY_LOW = 8'd1;
   localparam logic [7:0] READY_TOGGLE = 8'd2;
   localparam logic [7:0] READY_RANDOM = 8'd3;
+  localparam logic [7:0] READY_SWEEP = 8'd4;
 
   localparam real LANE_NOMINAL_NS = 20.0;
   localparam real SCAN_PERIOD_NS = 50.0;
@@ -160,7 +164,7 @@ module fmc_top_tb;
   real core_period_ns = 10.0;
   real lane_period_ns [4];
   real lane_phase_ns [4];
-  real lead_ns = 300.0;
+  int lead_cycles = 30;
   bit junk_start = 1'b0;
   int watchdog_cycles = 200000;
   bit setup_done = 1'b0;
@@ -179,6 +183,17 @@ module fmc_top_tb;
   int mark_cycle = 0;
   int core_rise_cycle = 0;
   bit core_clock_stopped = 1'b0;
+  bit lane_clocks_stopped = 1'b0;
+  bit test_clocking = 1'b0;
+  bit scan_tick = 1'b0;
+  bit scan_gap = 1'b0;
+  bit fault_scan_edge = 1'b0;
+  int lane_edges [4];
+  int ready_low_first = 1;
+  int ready_low_last = 1;
+  int ready_high = 1;
+  int ready_low_length = 1;
+  int ready_count = 0;
 
   // Register handshake state
   int ack_expected_cycle = -1;
@@ -192,6 +207,7 @@ module fmc_top_tb;
   int setup_scan [4];
   int setup_skew [4];
   bit setup_nomark [4];
+  bit setup_quiet [4];
   int setup_stop [4];
   logic [7:0] bubble_chance [4];
   bit request_pending [4];
@@ -199,8 +215,10 @@ module fmc_top_tb;
   int request_scan [4];
   int request_skew [4];
   bit request_nomark [4];
+  bit request_quiet [4];
   int request_stop [4];
   real request_time [4];
+  int request_edge [4];
   int first_start_fire = 0;
   real first_start_time = 0.0;
 
@@ -212,8 +230,13 @@ module fmc_top_tb;
   int measure_sequence [MEASURES];
   int measure_lane_cycle [MEASURES][4];
   bit measure_done [MEASURES];
+  bit measure_full_scale [MEASURES];
+  int measure_samples [MEASURES];
+  int measure_bits [MEASURES];
+  int measure_words [MEASURES];
   int drain_limit = 0;
   int drain_worst = -1;
+  int full_scale_worst = -1;
 
   // Frame collection
   logic [63:0] received_words [MAX_FRAME_WORDS];
@@ -273,6 +296,7 @@ module fmc_top_tb;
       $display("core_clk period %0.3f ns", core_period_ns);
     end
     show_frames = $test$plusargs("show_frames");
+    fault_scan_edge = $test$plusargs("fault_scan_edge");
     folder = {"tests/cases/top/", test_name, "/"};
     $display("run %s from %s", test_name, folder);
 
@@ -322,7 +346,7 @@ module fmc_top_tb;
       fail("script does not start with its setup word");
     end
     core_random_state = (first[31:0] == 32'd0) ? 32'h1234_5678 : first[31:0];
-    lead_ns = core_period_ns * real'(first[39:32]);
+    lead_cycles = int'(first[39:32]);
     junk_start = first[40];
 
     // Pick lane clock offsets and phases
@@ -352,6 +376,7 @@ module fmc_top_tb;
       setup_scan[k] = -1;
       setup_skew[k] = 0;
       setup_nomark[k] = 1'b0;
+      setup_quiet[k] = 1'b0;
       setup_stop[k] = -1;
       bubble_chance[k] = 8'd0;
       request_pending[k] = 1'b0;
@@ -359,8 +384,10 @@ module fmc_top_tb;
       request_scan[k] = -1;
       request_skew[k] = 0;
       request_nomark[k] = 1'b0;
+      request_quiet[k] = 1'b0;
       request_stop[k] = -1;
       request_time[k] = 0.0;
+      request_edge[k] = 0;
       last_key[k] = 64'd0;
     end
     if (junk_start) begin
@@ -371,13 +398,19 @@ module fmc_top_tb;
   end
 
   // Clocks
-  // A stopped core_clk finishes its high phase and then stays low.
+  // A stopped core_clk finishes its high phase and then stays low. Under test
+  // clocking, core_clk copies scan_clk, so the script and the monitor keep
+  // working on the clock that the block then runs on.
   initial begin
     wait (setup_done);
     forever begin
       #(core_period_ns / 2.0);
-      if (core_clk || !core_clock_stopped) core_clk = ~core_clk;
+      if (!test_clocking && (core_clk || !core_clock_stopped)) core_clk = ~core_clk;
     end
+  end
+
+  always @(scan_clk) begin
+    if (test_clocking) core_clk = scan_clk;
   end
 
   initial begin
@@ -394,10 +427,48 @@ module fmc_top_tb;
       #(lane_phase_ns[k]);
       forever begin
         #(lane_period_ns[k] / 2.0);
-        lane_clk[k] = ~lane_clk[k];
+        if (lane_clk[k] || !lane_clocks_stopped) lane_clk[k] = ~lane_clk[k];
+      end
+    end
+
+    // Count rising edges since the lane reset was released
+    always @(posedge lane_clk[k] or negedge lane_rst_n[k]) begin
+      if (!lane_rst_n[k]) lane_edges[k] <= 0;
+      else lane_edges[k] <= lane_edges[k] + 1;
+    end
+  end
+
+  // Test clocking: lane data for the rising edge of scan_clk
+  // Drive each lane word 10 ns after the falling edge and replace it by its
+  // inverse 5 ns after the rising edge, so that a lane sampling on the falling
+  // edge takes only inverted words and markers. The fault run swaps the two.
+  always @(posedge scan_clk) begin
+    if (test_clocking) begin
+      #(SCAN_PERIOD_NS * 0.1);
+      if (fault_scan_edge) drive_scan_words();
+      else invert_lane_words();
+      #(SCAN_PERIOD_NS * 0.6);
+      if (test_clocking) begin
+        if (fault_scan_edge) invert_lane_words();
+        else drive_scan_words();
       end
     end
   end
+
+  task automatic invert_lane_words();
+    for (int k = 0; k < 4; k++) begin
+      lane_word[k] = ~lane_word[k];
+      lane_mark[k] = ~lane_mark[k];
+      lane_valid[k] = ~lane_valid[k];
+    end
+  endtask
+
+  task automatic drive_scan_words();
+    scan_gap = ~scan_gap;
+    scan_tick = 1'b1;
+    #(SCAN_PERIOD_NS * 0.05);
+    scan_tick = 1'b0;
+  endtask
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -412,23 +483,31 @@ module fmc_top_tb;
     int scan_start = 0;
     int scan_length = 0;
     bit scan_nomark = 1'b0;
+    bit scan_quiet = 1'b0;
     int scan_stop = -1;
     int word_index = 0;
 
-    always @(negedge lane_clk[k]) begin
+    always @(negedge lane_clk[k] or posedge scan_tick) begin
       logic [47:0] word;
       logic mark;
       logic valid;
       bit begin_scan;
+      bit idle;
 
       random_state = next_random(random_state);
       word = {random_state[15:0], next_random(random_state ^ 32'h5A5A_A5A5)};
       mark = 1'b0;
       valid = 1'b1;
 
-      // Start a requested scan once its lead time and skew have passed
+      // Under test clocking every second word is idle, as at the 50 MHz lane rate
+      idle = test_clocking && scan_gap;
+
+      // Start a requested scan once its lead time and skew have passed, or at
+      // its own lane edge after a lane reset
       begin_scan = 1'b0;
-      if (request_pending[k] && ($realtime >= request_time[k])) begin
+      if (request_pending[k] && (request_edge[k] > 0)) begin
+        begin_scan = lane_rst_n[k] && (lane_edges[k] == request_edge[k] - 1);
+      end else if (request_pending[k] && ($realtime >= request_time[k])) begin
         if (request_skew[k] == 0) begin
           begin_scan = 1'b1;
         end else if ((first_start_fire == request_fire[k]) &&
@@ -449,14 +528,16 @@ module fmc_top_tb;
         scan_start = int'(descriptor[43:32]);
         scan_length = int'(descriptor[30:20]);
         scan_nomark = request_nomark[k];
+        scan_quiet = request_quiet[k];
         scan_stop = request_stop[k];
         word_index = 0;
         request_pending[k] = 1'b0;
+        request_edge[k] = 0;
       end
 
       if (active) begin
         // A stopped scan sends nothing until the next scan replaces it
-        if ((scan_stop >= 0) && (word_index >= scan_stop)) begin
+        if (idle || ((scan_stop >= 0) && (word_index >= scan_stop))) begin
           valid = 1'b0;
         end else if ((word_index > 0) && (random_state[31:24] < bubble_chance[k])) begin
           valid = 1'b0;
@@ -478,7 +559,7 @@ module fmc_top_tb;
       end else if (junk_active) begin
         mark = random_state[7:5] == 3'd0;
         valid = random_state[8];
-      end else if (random_state[31:24] < bubble_chance[k]) begin
+      end else if (idle || scan_quiet || (random_state[31:24] < bubble_chance[k])) begin
         valid = 1'b0;
       end
 
@@ -570,6 +651,12 @@ module fmc_top_tb;
     end
 
     expect_received[chosen] = 1'b1;
+    for (int m = 0; m < measure_count; m++) begin
+      if ((measure_epoch[m] == epoch) && (measure_sequence[m] == sequence_number)) begin
+        measure_bits[m] += int'(header[12:0]);
+        measure_words[m] += received_length;
+      end
+    end
     if (expect_kind[chosen] == KIND_CHOICE) begin
       if (choice_selected[expect_choice[chosen]] < 0) begin
         $display("[%0d] choice %0d resolved to option %0d by seq %0d chan %0d seg %0d",
@@ -669,7 +756,14 @@ module fmc_top_tb;
         drain = cycle - latest;
         measure_done[m] = 1'b1;
         $display("[%0d] seq %0d drained %0d cycles after its last gate word", cycle, sequence_number, drain);
-        if (drain > drain_worst) drain_worst = drain;
+        if (measure_full_scale[m]) begin
+          $display("[%0d] seq %0d sent %0d words, %0d payload bits for %0d samples, %0.2f bits a sample", cycle,
+                   sequence_number, measure_words[m], measure_bits[m], measure_samples[m],
+                   real'(measure_bits[m]) / real'(measure_samples[m]));
+          if (drain > full_scale_worst) full_scale_worst = drain;
+        end else if (drain > drain_worst) begin
+          drain_worst = drain;
+        end
       end
     end
   endtask
@@ -684,6 +778,15 @@ module fmc_top_tb;
       READY_LOW: next_ready = 1'b0;
       READY_TOGGLE: next_ready = ~frame_ready;
       READY_RANDOM: next_ready = core_random_state[7:0] < ready_chance;
+      READY_SWEEP: begin
+        // Low for a length that grows by one cycle each time, then high
+        ready_count++;
+        next_ready = ready_count > ready_low_length;
+        if (ready_count >= ready_low_length + ready_high) begin
+          ready_count = 0;
+          ready_low_length = (ready_low_length >= ready_low_last) ? ready_low_first : ready_low_length + 1;
+        end
+      end
       default: next_ready = 1'b1;
     endcase
     if (junk_active) next_ready = core_random_state[9];
@@ -870,10 +973,95 @@ module fmc_top_tb;
     @(negedge core_clk);
   endtask
 
+  // Hand the scans set up so far to the lane drivers. Lanes in edge_lanes start
+  // their scan so that the marker is sampled at their lane_clk edge marker_edge
+  // after their reset ends, and the other lanes then start theirs at scan_time.
+  task automatic request_scans(input logic [3:0] edge_lanes, input int marker_edge, input real scan_time);
+    real period;
+    period = test_clocking ? SCAN_PERIOD_NS : core_period_ns;
+    fire_count++;
+    for (int k = 0; k < 4; k++) begin
+      if (setup_scan[k] >= 0) begin
+        request_fire[k] = fire_count;
+        request_scan[k] = setup_scan[k];
+        request_skew[k] = setup_skew[k];
+        request_nomark[k] = setup_nomark[k];
+        request_quiet[k] = setup_quiet[k];
+        request_stop[k] = setup_stop[k];
+        request_time[k] = (edge_lanes == 4'b0000) ? $realtime + real'(lead_cycles) * period : scan_time;
+        request_edge[k] = edge_lanes[k] ? marker_edge : 0;
+        request_pending[k] = 1'b1;
+      end
+      setup_scan[k] = -1;
+      setup_stop[k] = -1;
+    end
+  endtask
+
+  task automatic strobe_fire(input logic [3:0] tx, input logic [3:0] avg);
+    fire_strobe = 1'b1;
+    fire_tx = tx;
+    fire_avg = avg;
+    @(negedge core_clk);
+    fire_strobe = 1'b0;
+    drive_idle_lines();
+  endtask
+
+  // One lane reset at its minimum length and a fire fire_delay cycles after its
+  // release. The lane's marker is sampled at its lane_clk edge marker_edge after
+  // the release, and the other lanes start their scans at about the same time.
+  task automatic lane_reset_fire(input int lane, input int marker_edge, input int fire_delay,
+                                 input logic [3:0] tx, input logic [3:0] avg);
+    real offset;
+    real release_time;
+    int release_cycle;
+
+    core_random_state = next_random(core_random_state);
+    offset = core_period_ns * (0.1 + 0.3 * real'(core_random_state % 1000) / 1000.0);
+    @(posedge core_clk);
+    #(offset);
+    lane_rst_n[lane] = 1'b0;
+    checks_on = 1'b1;
+    release_time = $realtime + real'(LANE_RESET_CYCLES) * lane_period_ns[lane];
+    $display("[%0d] reset asserted: lane %0d, marker at lane edge %0d, fire %0d cycles after the release", cycle,
+             lane, marker_edge, fire_delay);
+    request_scans(4'b0001 << lane, marker_edge, release_time + real'(marker_edge) * LANE_NOMINAL_NS);
+    #(release_time - $realtime);
+    lane_rst_n[lane] = 1'b1;
+    release_cycle = cycle;
+    while (cycle < release_cycle + fire_delay) @(negedge core_clk);
+    strobe_fire(tx, avg);
+  endtask
+
+  // Switch every domain to scan_clk in test mode, with every clock low at the switch
+  task automatic enter_test_clocking();
+    @(negedge core_clk);
+    core_clock_stopped = 1'b1;
+    lane_clocks_stopped = 1'b1;
+    wait (lane_clk == 4'b0000);
+    @(negedge scan_clk);
+    #(SCAN_PERIOD_NS * 0.1);
+    test_mode = 1'b1;
+    test_clocking = 1'b1;
+    @(negedge core_clk);
+    $display("[%0d] test mode on, every domain clocked from scan_clk", cycle);
+  endtask
+
+  task automatic leave_test_clocking();
+    @(negedge core_clk);
+    test_clocking = 1'b0;
+    #(SCAN_PERIOD_NS * 0.1);
+    test_mode = 1'b0;
+    core_clock_stopped = 1'b0;
+    lane_clocks_stopped = 1'b0;
+    @(negedge core_clk);
+    $display("[%0d] test mode off, functional clocks", cycle);
+  endtask
+
   // A strobe and a write at the second edge after core_rst_n rises, which must be
-  // ignored, and a write at the third edge, which must be taken
+  // ignored, and a write at the third edge, which must be taken. A strobe at the
+  // third edge comes while CONTROL.enable is still clear, so it must start no fire guard.
   task automatic after_reset(input logic [7:0] address, input logic [31:0] early, input logic [31:0] late,
-                             input bit strobe);
+                             input bit strobe, input bit third_strobe);
     if (cycle > core_rise_cycle + 1) fail("the second edge after the core reset is already past");
     while (cycle < core_rise_cycle + 1) @(negedge core_clk);
     fire_strobe = strobe;
@@ -886,9 +1074,10 @@ module fmc_top_tb;
     ack_was_write = 1'b1;
     ack_address = address;
     @(negedge core_clk);
-    fire_strobe = 1'b0;
+    fire_strobe = third_strobe;
     reg_wdata = late;
     @(negedge core_clk);
+    fire_strobe = 1'b0;
     reg_req = 1'b0;
     drive_idle_lines();
     repeat (2) @(negedge core_clk);
@@ -896,9 +1085,11 @@ module fmc_top_tb;
     $display("[%0d] transfers at the second edge after the core reset ignored, write at the third taken", cycle);
   endtask
 
-  // Drive random inputs before the first reset
+  // Drive random inputs. The block state is then unknown, so the checks stay off
+  // until the next reset.
   task automatic drive_junk(input int cycles);
     junk_active = 1'b1;
+    checks_on = 1'b0;
     for (int i = 0; i < cycles; i++) begin
       core_random_state = next_random(core_random_state);
       fire_strobe = core_random_state[0];
@@ -1000,6 +1191,12 @@ module fmc_top_tb;
         fail($sformatf("drain of %0d cycles exceeds %0d", drain_worst, drain_limit));
       end
     end
+    if (full_scale_worst >= 0) begin
+      $display("FIGURE full_scale_drain_cycles %0d", full_scale_worst);
+      if ((drain_limit > 0) && (full_scale_worst > drain_limit)) begin
+        fail($sformatf("full-scale drain of %0d cycles exceeds %0d", full_scale_worst, drain_limit));
+      end
+    end
     stopped = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -1075,6 +1272,7 @@ module fmc_top_tb;
           setup_scan[lane] = (command[47:32] == 16'hFFFF) ? -1 : int'(command[47:32]);
           setup_skew[lane] = int'(command[31:24]);
           setup_nomark[lane] = command[16];
+          setup_quiet[lane] = command[17];
           bubble_chance[lane] = command[15:8];
         end
 
@@ -1089,6 +1287,10 @@ module fmc_top_tb;
           measure_sequence[measure_count] = int'(command[47:32]);
           measure_epoch[measure_count] = epoch;
           measure_done[measure_count] = 1'b0;
+          measure_full_scale[measure_count] = command[48];
+          measure_samples[measure_count] = 32 * int'(command[31:16]);
+          measure_bits[measure_count] = 0;
+          measure_words[measure_count] = 0;
           for (int k = 0; k < 4; k++) measure_lane_cycle[measure_count][k] = -1;
           measure_count++;
         end
@@ -1098,26 +1300,8 @@ module fmc_top_tb;
         end
 
         OP_FIRE: begin
-          fire_count++;
-          for (int k = 0; k < 4; k++) begin
-            if (setup_scan[k] >= 0) begin
-              request_fire[k] = fire_count;
-              request_scan[k] = setup_scan[k];
-              request_skew[k] = setup_skew[k];
-              request_nomark[k] = setup_nomark[k];
-              request_stop[k] = setup_stop[k];
-              request_time[k] = $realtime + lead_ns;
-              request_pending[k] = 1'b1;
-            end
-            setup_scan[k] = -1;
-            setup_stop[k] = -1;
-          end
-          fire_strobe = 1'b1;
-          fire_tx = command[7:4];
-          fire_avg = command[3:0];
-          @(negedge core_clk);
-          fire_strobe = 1'b0;
-          drive_idle_lines();
+          request_scans(4'b0000, 0, 0.0);
+          strobe_fire(command[7:4], command[3:0]);
         end
 
         OP_WRITE: begin
@@ -1167,7 +1351,7 @@ module fmc_top_tb;
           logic [63:0] late;
           late = script[position];
           position++;
-          after_reset(command[47:40], command[31:0], late[31:0], command[32]);
+          after_reset(command[47:40], command[31:0], late[31:0], command[32], command[33]);
         end
 
         OP_FRAME_COUNT: begin
@@ -1183,6 +1367,15 @@ module fmc_top_tb;
         OP_READY: begin
           ready_mode = command[7:0];
           ready_chance = command[15:8];
+        end
+
+        OP_READY_SWEEP: begin
+          ready_low_first = int'(command[47:32]);
+          ready_low_last = int'(command[31:16]);
+          ready_high = int'(command[15:0]);
+          ready_low_length = ready_low_first;
+          ready_count = 0;
+          ready_mode = READY_SWEEP;
         end
 
         OP_CORE_RESET: begin
@@ -1203,6 +1396,15 @@ module fmc_top_tb;
 
         OP_STOPPED_RESET: begin
           stopped_clock_reset(int'(command[31:0]));
+        end
+
+        OP_TEST_CLOCK: begin
+          if (command[0]) enter_test_clocking();
+          else leave_test_clocking();
+        end
+
+        OP_LANE_RESET_FIRE: begin
+          lane_reset_fire(int'(command[49:48]), int'(command[47:40]), int'(command[39:32]), command[7:4], command[3:0]);
         end
 
         OP_WAIT_SEQUENCE: begin
