@@ -215,8 +215,11 @@ Other changes
      - Minor
      - The budgets state it (full compressor rate up to about 15 bits a
        sample, one pulse period up to about 18).
-     - ``fmc_top_tb workload`` at its own data only. No run drives 15 to 18
-       bits a sample.
+     - Closed. The block bench's ``contend`` run codes full-scale
+       uncorrelated samples at 16.6 bits a sample. A transmit of 4,416
+       output words drains in 4,748 cycles, inside the 5,000-cycle period,
+       and a transmit whose first fire finds no free half is dropped with
+       ``STATUS.overrun``, ``DROP_COUNT`` 1 and a sequence gap.
 
 Open
 ----

@@ -180,8 +180,9 @@ slices that can hold a word while ready is low. A ready that is only delayed by
 a flop loses or repeats words (see the design review, R4).
 
 The block sends at most one word a cycle. With a full gate and every channel
-kept, a transmit drains in at most about 4,550 cycles (see the specification,
-Budgets). While ``frame_ready`` is low the compressors stall. If no half is
+kept, a transmit drains in about 4,550 cycles at typical code rates, and in
+4,748 cycles with full-scale uncorrelated samples, the highest code rate (see
+the specification, Budgets). While ``frame_ready`` is low the compressors stall. If no half is
 free when the next transmit's first fire comes, that whole transmit is dropped,
 with ``STATUS.overrun``, an increment of ``DROP_COUNT`` and a gap in the
 sequence numbers.

@@ -461,6 +461,14 @@ gate word of a transmit at the lane pins to its last output word, for a full
 last gate word by a few cycles, so this count is slightly above the
 specified one. The limit is the 5,000-cycle pulse period.
 
+At the highest code rate the output link, not the compressors, sets the
+drain. Full-scale uncorrelated samples code at about 16.6 bits a sample, so
+a transmit of 16 full traces gives about 4,400 output words, and the bench
+measures ``FIGURE full_scale_drain_cycles`` at 4,748 cycles (run
+``contend``), which is still inside the pulse period. A slower host bridge
+or a longer gate pushes such a transmit past the period, and the next
+transmit is then dropped and counted (``STATUS.overrun``, ``DROP_COUNT``).
+
 Size
 ~~~~
 
