@@ -24,3 +24,4 @@ eco-1,851bcf1,fmc_top,ECO on extracted wires,0.299,0.000,,0.055,0,0,,,,nominal e
 signoff-t2,851bcf1,fmc_top,full sign-off run (stopped in DRC),-0.030,-0.030,,,0,,,,,8,384 Min_Area markers: extraction before write_db dropped the router patches
 eco-2,851bcf1,fmc_top,ECO on extracted wires,0.296,0.000,,0.067,0,0,,,,buffers at the FIFO SRAM inputs; database written before extraction
 signoff-t3,851bcf1,fmc_top,full sign-off run,-0.297,-0.332,,0.033,0,,,,,routing clean; setup on the stream-buffer read pointer and 9 loads over; gatesim fails; flat shift hold -0.780 ns
+signoff-6,5917186,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS after the lane buffer and compressor clock-gate changes; mutants 27 of 30 and 17 of 20

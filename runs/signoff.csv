@@ -1,18 +1,18 @@
 name,figure,value
 fmc_group,bench_drain_cycles,4154
-fmc_group,cell_area_um2,427620
+fmc_group,cell_area_um2,425740
 fmc_group,core_area_um2,1.82848e+06
 fmc_group,die_area_um2,1.86121e+06
-fmc_group,excepted_endpoints,449
+fmc_group,excepted_endpoints,1249
 fmc_group,exceptions,17
-fmc_group,hold_slack_ns,0.033264
+fmc_group,hold_slack_ns,0.023033
 fmc_group,max_delays_ns,8
 fmc_group,period_ns,10
-fmc_group,power_mw,16.4959
-fmc_group,setup_slack_ns,0.262263
-fmc_group,synth_cells,20092
-fmc_group,timed_endpoints,16469
-fmc_group,wire_length_um,1.23996e+06
+fmc_group,power_mw,16.3534
+fmc_group,setup_slack_ns,0.699426
+fmc_group,synth_cells,20124
+fmc_group,timed_endpoints,16467
+fmc_group,wire_length_um,1.20105e+06
 fmc_top,bench_drain_cycles,4268
 fmc_top,cell_area_um2,402969
 fmc_top,core_area_um2,9.90619e+06
