@@ -74,7 +74,7 @@ set carried_lines {
     {set shift_sync_inputs [get_pins -hierarchical {*u_write_sync.stage1*/D *u_running_sync.stage1*/D *u_read_sync.stage1*/D *u_stop_sync.stage1*/D}]}
     {set_false_path -hold -to $shift_sync_inputs}
     {set shift_lane_storage [get_cells -hierarchical *u_lane_buffer.g_entry*entry_data*]}
-    {set_false_path -hold -from $shift_lane_storage -to [get_pins -hierarchical */D]}
+    {set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]}
   }
 }
 
@@ -328,7 +328,7 @@ proc carry_partition_exceptions {mode group_sdc} {
       set shift_sync_inputs [instance_pins [list $group/*u_write_sync.stage1*/D $group/*u_running_sync.stage1*/D $group/*u_read_sync.stage1*/D $group/*u_stop_sync.stage1*/D]]
       set_false_path -hold -to $shift_sync_inputs
       set shift_lane_storage [instance_cells $group/*u_lane_buffer.g_entry*entry_data*]
-      set_false_path -hold -from $shift_lane_storage -to [instance_pins $group/*/D]
+      set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]
     }
   }
 }
