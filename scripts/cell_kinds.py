@@ -722,7 +722,7 @@ def main():
     parser = argparse.ArgumentParser(description="Count cells by kind from synthesis to the final database")
     parser.add_argument("--level", nargs=4, action="append", metavar=("NAME", "NETLIST", "PLACED", "FINAL"),
                         help="a level and its three inputs, relative to the project root")
-    parser.add_argument("--scratch", default="build/h_cells")
+    parser.add_argument("--scratch", default="build/cells")
     parser.add_argument("--rst", help="write the tables to this file")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each database dump")
     parser.add_argument("--rows", type=int, default=8, help="rows in each location table")

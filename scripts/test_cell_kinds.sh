@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 python=${PYTHON_EXE:-python3}
-scratch=build/h_cells/faults
+scratch=build/cells/faults
 mkdir -p "$scratch"
 netlist=build/fmc_group/results/1_synth.v
 placed=build/fmc_group/results/3_place.odb

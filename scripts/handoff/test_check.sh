@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 good=$(realpath "${HANDOFF_GOOD:-build/handoff}")
-scratch=${HANDOFF_FAULTS:-build/h_handoff/faults}
+scratch=${HANDOFF_FAULTS:-build/handoff_faults/faults}
 python=${PYTHON_EXE:-python3}
 passed=0
 failed=0

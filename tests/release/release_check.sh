@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."/..
 usage="usage: tests/release/release_check.sh [--gates | --faults]"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 pdk_root=${PDK_ROOT:-/opt/pdk}
-out=${RELEASE_OUT:-build/h_release}
+out=${RELEASE_OUT:-build/release}
 netlist=${RELEASE_NETLIST:-build/fmc_top/final.v}
 time_limit=${RELEASE_SECONDS:-120}
 cell_lib=$flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib

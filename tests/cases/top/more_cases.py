@@ -362,7 +362,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the block testbench vectors, with the added scenarios.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--faults", metavar="BENCH", help="run the fault runs on this bench binary instead")
-    parser.add_argument("--out", default=str(ROOT / "build" / "h_bench" / "faults"), help="folder for the fault runs")
+    parser.add_argument("--out", default=str(ROOT / "build" / "cases_faults" / "faults"), help="folder for the fault runs")
     arguments = parser.parse_args()
     base.Case = Case
     if arguments.faults:
