@@ -79,6 +79,10 @@ the specification (Clocking and timing budgets). The block is constrained with
 0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
 0.05 ns of hold uncertainty.
 
+On the layout of run signoff-t4 the flat insertion of ``core_clk`` is
+4.161 ns at the slow corner and 1.759 ns at the fast corner, with 0.721 ns and
+0.294 ns of skew (``doc/timing_summary.rst``).
+
 The core port budgets count from the mean arrival of ``core_clk`` at the
 block's port registers, which the timing summary gives. Clock the registers at
 the other end of the fire, register and frame paths at that arrival. The lane

@@ -25,3 +25,6 @@ signoff-t2,851bcf1,fmc_top,full sign-off run (stopped in DRC),-0.030,-0.030,,,0,
 eco-2,851bcf1,fmc_top,ECO on extracted wires,0.296,0.000,,0.067,0,0,,,,buffers at the FIFO SRAM inputs; database written before extraction
 signoff-t3,851bcf1,fmc_top,full sign-off run,-0.297,-0.332,,0.033,0,,,,,routing clean; setup on the stream-buffer read pointer and 9 loads over; gatesim fails; flat shift hold -0.780 ns
 signoff-6,5917186,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS after the lane buffer and compressor clock-gate changes; mutants 27 of 30 and 17 of 20
+route-4,c8f33c0,fmc_top,detailed route,0.363,0.000,,0.096,0,0,399656,23629,,partition views with scan_clk arcs; scan H-tree balanced in shift mode; repairs legalized before hold repair
+eco-4,c8f33c0,fmc_top,ECO on sign-off RC in four rounds,0.106,0.000,,0.064,0,0,,,,2 FIFO SRAM output pins 3 to 4 fF over their load; reports equal sign-off's to 0 ps
+signoff-t4,c8f33c0,fmc_top,sign-off run without drc,0.106,0.000,,0.020,0,,402170,23811,82.3,slack and gatesim pass; electrical 2 pins; constrained (scan_clk in func); mutants 25 of 30; flat shift hold -0.043 ns fast; core_clk skew 0.721 ns
