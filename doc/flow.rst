@@ -223,9 +223,14 @@ logic column) and the layers above by 0.15, and detailed routing starts only
 when setup and hold are within 0.1 ns at global route.
 
 The views are written one corner to a session from the routed database,
-extracted with the flow's rules, and from an SDC without driving cells. A
-session with several corners gives the fast view the slow clock-to-output, and
-a driving cell on the clock port would count into every arc.
+extracted with the flow's rules at sign-off's RC for that corner (capacitance
+times 1.12 at the slow corner and 0.88 at the fast one), and from an SDC
+without driving cells. A session with several corners gives the fast view the
+slow clock-to-output, and a driving cell on the clock port would count into
+every arc. Each view also carries the shift mode: ``scan_clk`` is a clock of
+its own, physically exclusive with the functional clocks, and the test
+controls are free, so the block's shift-mode timing sees the partition's
+latency behind its ``scan_clk`` pin.
 
 Placed results
 --------------
@@ -298,16 +303,28 @@ root, until its flops' mean arrival lies at the partition pins' arrival plus
 the middle of the partition's own latency, which the stage reads from the
 slow view (``min_clock_tree_path`` and ``max_clock_tree_path`` of
 ``core_clk``). Repair moves the arrivals again, so a last step adds buffers
-at whichever root is early until the two agree within 0.05 ns.
+at whichever root is early until the two agree within 0.05 ns. Last, a
+probe clock on ``scan_clk`` with ``test_mode`` high gives the shift-mode
+arrivals, and the scan H-tree (or, if the partitions come late, the mux's
+scan input) is delayed until the partitions' core registers, read from the
+view's ``scan_clk`` latency, sit on the top's flops within 0.05 ns.
 
 The route stage drives each chain port's wire in a channel from one strong
 buffer, because no cell may stand in a channel and repair would otherwise
-put the wire's buffers far away. The ECO stage then extracts the routed
-block, puts a buffer beside each FIFO SRAM input, repairs slew, load, setup
-and hold with margins for the max RC that sign-off reads, and routes every
-signal wire again. It writes its database to ``build/fmc_top/eco``, where the
-finish stage reads it, before its final extraction, which would drop the
-router's patches.
+put the wire's buffers far away. Each design repair is legalized at once,
+with room to move a partition's width, because the legalizer inside hold
+repair cannot reach a row from a buffer placed over a partition.
+
+The ECO stage extracts the routed block and reads the wires at both of
+sign-off's RC corners. Its first round puts a buffer beside each FIFO SRAM
+input and repairs slew, load, setup and hold with margins. Each later round
+reads the new wires, upsizes the buffers and inverters that still miss their
+load or slew limit by the extracted load, repairs again, and routes every
+signal wire again, until a round finds nothing to do or four rounds have run.
+The database is written to ``build/fmc_top/eco`` straight after each route,
+because extraction drops the router's patches. Four sessions, one for each
+mode and corner, then write the worst endpoints as sign-off times them, and
+``make eco-timing`` compares them with the sign-off run.
 
 Scan
 ----
