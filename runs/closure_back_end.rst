@@ -82,3 +82,44 @@ lane-side reset synchronizers (``u_group0/core_rst_n`` against
 left over are the FIFO SRAM's own ``A_DOUT[17]`` and ``A_DOUT[27]`` pins at
 0.07 pF against their 0.06 pF limit, which the upsizing cannot reach. Each
 round routes every signal net again, about 8 minutes at 8 threads.
+
+Sign-off run and flat checks
+----------------------------
+
+The block's run signoff-t4 ran every check but DRC and the record on this
+layout (DRC was started in a run of its own beside it). Slack, gate-level
+simulation, LVS, antennas, IR drop, crossings, equivalence, bench, coverage
+and clocks pass. It fails on three items::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_fifo_high.u_macro/A_DOUT[17] 67.93 fF (at most 64)
+    fail input_delay/func: 1 inputs have no set_input_delay: scan_clk
+    fail clock/func: 4 register clock pins have no clock: u_group0/scan_clk, u_group1/scan_clk, ...
+    fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The second and third come from the views' new ``scan_clk`` arcs, which the
+functional constraints do not clock. The project's scripts on the same
+outputs:
+
+====================  ==========================================  ======
+Script                Figure                                      Result
+====================  ==========================================  ======
+flat timing           func setup +0.106 ns, hold +0.023 ns;       FAIL
+                      shift hold +0.118 ns (slow), -0.043 ns
+                      on 34 ``reg_rdata`` ports (fast)
+clock tree            core_clk 4.161 ns, skew 0.721 ns (slow)     FAIL
+Gray buses            16 of 16 bus checks                         PASS
+ECO against sign-off  0.000 ns on every mode, corner and side     PASS
+electromigration      worst 0.32 of the limit                     PASS
+scan shift            14 of 14 chains                             PASS
+release to write      7 cycles, RTL and netlist                   PASS
+four-state reset      RTL and synthesized netlists                PASS
+====================  ==========================================  ======
+
+The fast shift miss is a difference of reference point. The output budget
+counts from the mean ``scan_clk`` arrival at the port registers, and the flat
+run counts the partitions' chain registers among them, which the scan H-tree
+now delays. Its reference for ``reg_rdata[2]`` is 0.17 ns later than the block
+run's, which reads +0.127 ns on the same port. The skew runs from a partition
+SRAM clock pin (early) to a merger stream-buffer flop (late). The clock stage
+aims the top flops' mean at the middle of the partition's range, and does not
+bound their 0.78 ns spread.
