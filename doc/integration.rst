@@ -226,7 +226,7 @@ Pin              Functional        Scan shift
 ===============  ================  ===============================
 ``test_mode``    0, static         1
 ``scan_en``      0                 1
-``scan_clk``     held or running   20 MHz
+``scan_clk``     0, held low       20 MHz
 ``scan_in``      0                 chain inputs
 ===============  ================  ===============================
 

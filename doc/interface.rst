@@ -35,7 +35,7 @@ Port                  Dir    Clock       Meaning
 ``frame_valid``       out    core_clk    word valid
 ``frame_last``        out    core_clk    trailer word of a frame
 ``frame_ready``       in     core_clk    host accepts the word
-``scan_clk``          in                 20 MHz scan clock
+``scan_clk``          in                 20 MHz scan clock, low outside test
 ``scan_en``           in     scan_clk    scan shift enable
 ``test_mode``         in     static      test mode
 ``scan_in[13:0]``     in     scan_clk    chain inputs (group k: 3k+2 to 3k)

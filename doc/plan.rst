@@ -234,6 +234,11 @@ kept channels of each in ascending order. It reads one sample per core cycle
 (one SRAM word every two cycles on the odd slots of port A) and stalls as a
 whole when the stream has no credit.
 
+The compressor's datapath runs on a gated clock (``u_compressor.u_clock_gate``,
+output ``gated_clk``). It runs in the cycle that starts a half, while the
+half is compressed and while the group's core reset is asserted. Between
+halves it is stopped, so an idle compressor draws no clock power.
+
 Predictor
 ~~~~~~~~~
 

@@ -18,6 +18,11 @@ foreach lane {0 1 2 3} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan clock
+# The SoC holds scan_clk low outside test. The partitions' views carry its
+# arcs for shift mode, so it is held low here rather than left undefined.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Chain inputs
 # The SoC holds the chain inputs low outside test, and with scan_en low no
 # register takes them, so they carry no functional timing.

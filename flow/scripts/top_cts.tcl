@@ -103,7 +103,7 @@ proc flop_window {{clock core_clk}} {
 
 # Partition latency from the slow view
 # The view gives the partition's own tree as a range from its core_clk pin
-# to its registers and SRAM clock pins. The top's flops aim at the middle.
+# to its registers and SRAM clock pins. The top's flops aim near the middle.
 proc group_latency {{clock_pin core_clk}} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {[string match *fmc_group_slow.lib $lib]} {
@@ -181,15 +181,33 @@ proc h_tree {pins prefix} {
   }
   set middle [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins end]]) / 2}]
   set trunk [chain_to $hubs $middle $rail ${prefix}_trunk]
+  foreach bterm [$source_net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set driver_name "port [$bterm getName]"
+  }
   foreach iterm [$source_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
+      lassign [pin_point $iterm] x y
+      set driver_name [[$iterm getInst] getName]
     }
   }
-  lassign [pin_point $driver] x y
   chain_to [list $trunk] $x $y ${prefix}_root
-  puts [format "%s: H-tree from %s to %d pins" $prefix [[$driver getInst] getName] [llength $pins]]
+  puts [format "%s: H-tree from %s to %d pins" $prefix $driver_name [llength $pins]]
 }
+
+# Feed the clock mux's scan input from the port
+# scan_clk enters at the west edge and the mux sits at the north edge's
+# middle. Held low by the functional constraints, its net may come from
+# placement without buffers.
+set scan_input [$mux findITerm A1]
+foreach bterm [[$scan_input getNet] getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  chain_to [list $scan_input] [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+    [expr {([$box yMin] + [$box yMax]) / 2000.0}] scan_feed
+}
+
 foreach iterm $core_pins {
   $iterm connect $core_root
 }
@@ -230,11 +248,20 @@ even_out $core_pins group_core
 # and buffers the fine ones, between the mux and the tree's root.
 lassign [group_latency] group_early group_late
 estimate_parasitics -placement
+
+# Aim the top's flops a little early
+# Skew across the block runs from the partitions' earliest sinks, their SRAM
+# clock pins, to the top's latest flops, which spread wider than the
+# partition's registers. Aimed at the middle, the fourth layout measured
+# 0.721 ns against 0.7 ns, and the top's mean ended 0.07 ns after the middle.
+# Shift mode keeps the middle, since its closest hold runs from the top's
+# flops into the partitions.
+set aim [expr {($group_early + $group_late) / 2 - 0.08}]
 set pin_arrival 0.0
 foreach pin $core_pins {
   set pin_arrival [expr {max($pin_arrival, [late_arrival $pin])}]
 }
-set target [expr {$pin_arrival + ($group_early + $group_late) / 2}]
+set target [expr {$pin_arrival + $aim}]
 set tree_inputs {}
 foreach iterm [$core_root getITerms] {
   set inst [$iterm getInst]
@@ -321,7 +348,7 @@ foreach iterm [$core_root getITerms] {
     set group_root $iterm
   }
 }
-align_trees $core_pins [lindex $tree_inputs 0] $group_root [expr {($group_early + $group_late) / 2}]
+align_trees $core_pins [lindex $tree_inputs 0] $group_root $aim
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 detailed_placement
 check_placement -verbose
@@ -338,8 +365,10 @@ set_case_analysis 0 $scan_ports
 lassign [group_latency scan_clk] scan_early scan_late
 set scan_offset [expr {$scan_late - $group_late}]
 set test_port [get_ports test_mode]
+set scan_port [get_ports scan_clk]
 set_case_analysis 1 $test_port
-create_clock -name scan_probe -period 50.0 [get_ports scan_clk]
+unset_case_analysis $scan_port
+create_clock -name scan_probe -period 50.0 $scan_port
 set_propagated_clock [get_clocks scan_probe]
 set scan_root {}
 foreach iterm [$scan_net getITerms] {
@@ -375,6 +404,7 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "Shift: $scan_pads cells added"
 delete_clock [get_clocks scan_probe]
+set_case_analysis 0 $scan_port
 set_case_analysis 0 $test_port
 detailed_placement
 check_placement -verbose

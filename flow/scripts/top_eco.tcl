@@ -104,6 +104,34 @@ proc upsize_violators {} {
   return $swapped
 }
 
+# Repair hold in shift mode
+# The functional constraints with test_mode high, the lane clocks held low
+# and a probe clock on scan_clk give shift mode's clocking: scan_clk then
+# reaches every register, and the functional clocks and the port budgets
+# fall away. The flat block read up to 0.048 ns less hold than the block on
+# the paths from the top's flops into the partitions at the fast corner, so
+# these repairs keep a margin of 0.08 ns. They run ahead of the functional
+# repairs, which then restore any setup that they cost.
+proc repair_shift_hold {} {
+  set controls [get_ports {test_mode scan_en}]
+  set lane_clocks [get_ports {lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
+  set scan_port [get_ports scan_clk]
+  set_case_analysis 1 $controls
+  set_case_analysis 0 $lane_clocks
+  unset_case_analysis $scan_port
+  create_clock -name scan_probe -period 50.0 $scan_port
+  set_clock_uncertainty -hold 0.05 [get_clocks scan_probe]
+  set_propagated_clock [get_clocks scan_probe]
+  set_clock_groups -name shift_probe -physically_exclusive -group [get_clocks scan_probe] \
+    -group [get_clocks {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
+  repair_timing -hold -hold_margin 0.08 -match_cell_footprint
+  unset_clock_groups -physically_exclusive -name shift_probe
+  delete_clock [get_clocks scan_probe]
+  set_case_analysis 0 $scan_port
+  unset_case_analysis $lane_clocks
+  set_case_analysis 0 $controls
+}
+
 # Note every cell's master and place
 proc cell_states {} {
   set states [dict create]
@@ -195,6 +223,29 @@ foreach inst [$block getInsts] {
 }
 puts "FIFO SRAM inputs: $sram_buffers buffers at the pins"
 
+# Buffer every FIFO SRAM output beside its pin
+# A read data pin allows 64 fF, and two that drove their wire to the
+# merger's registers directly read 66 to 68 fF on the fourth layout. The read
+# paths had 1.6 ns to spare.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_512x32* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 6.0}]] -buffer_name fifo_output
+    incr sram_buffers
+  }
+}
+puts "FIFO SRAM outputs: $sram_buffers buffers at the pins"
+
 # Keep the weakest buffer off the long wires
 # A sg13g2_buf_1 that repair put on a long top-level wire drove up to
 # 220 fF, with 1.1 ns of delay and a slew near the limit at the slow corner.
@@ -203,6 +254,7 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # Repair slew, load, setup and hold in functional mode
 # The scan ports are free meanwhile, as in the earlier stages. The wires
 # move when they are routed again, so this round keeps margins.
+repair_shift_hold
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
@@ -229,6 +281,25 @@ foreach port [get_ports {scan_in[12] scan_in[13]}] {
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name chain_delay
 }
 
+# Delay the register port's outputs
+# Shift mode times them against the mean scan_clk arrival over the port
+# registers. The flat block counts the partitions' chain registers among
+# them and puts that reference 0.17 ns later than the block does, so the
+# register read data, launched early in the top's tree, missed hold there
+# by up to 0.043 ns at the fast corner. One delay cell ahead of each output
+# buffer covers both, and these outputs had 4 ns of setup to spare.
+foreach port [get_ports {reg_rdata[*] reg_ack}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+  }
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  insert_buffer -net [get_nets [[$input getNet] getName]] \
+    -load_pins [get_pins "[$buffer getName]/A"] -buffer_cell sg13g2_dlygate4sd3_1 \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name register_delay
+}
+
 # Legalize the new and resized cells, and route
 detailed_placement -max_displacement {3000 1000}
 check_placement -verbose
@@ -251,6 +322,7 @@ for {set round 2} {$round <= 4} {incr round} {
   global_route -start_incremental
   set before [cell_states]
   upsize_violators
+  repair_shift_hold
   unset_case_analysis $scan_ports
   repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
   detailed_placement -max_displacement {3000 1000}
