@@ -297,12 +297,17 @@ The clock stage takes the four partitions' ``core_clk`` pins off the clock
 net, lets the tree builder build the top's own tree, and then drives the pins
 through an H-tree of ``sg13g2_buf_16`` from the clock mux (a trunk to the
 middle of the row, a branch to each pair and one to each pin). ``scan_clk``
-gets a second H-tree of its own to the partitions' ``scan_clk`` pins. The
-top's tree is then delayed, by delay cells and buffers between the mux and its
+gets a second H-tree of its own to the partitions' ``scan_clk`` pins, and a
+chain of buffers from its west-edge port to the mux, since the functional
+constraints hold it low and placement leaves its net unbuffered. The top's
+tree is then delayed, by delay cells and buffers between the mux and its
 root, until its flops' mean arrival lies at the partition pins' arrival plus
-the middle of the partition's own latency, which the stage reads from the
-slow view (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``core_clk``). Repair moves the arrivals again, so a last step adds buffers
+the middle of the partition's own latency, less 0.08 ns. The stage reads
+that latency from the slow view (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``core_clk``). The top's flops spread wider than
+the partition's registers, so they are aimed a little early to keep the
+block's skew, which runs from the partitions' SRAM clock pins to the top's
+latest flops, inside 0.7 ns. Repair moves the arrivals again, so a last step adds buffers
 at whichever root is early until the two agree within 0.05 ns. Last, a
 probe clock on ``scan_clk`` with ``test_mode`` high gives the shift-mode
 arrivals, and the scan H-tree (or, if the partitions come late, the mux's
@@ -317,7 +322,14 @@ repair cannot reach a row from a buffer placed over a partition.
 
 The ECO stage extracts the routed block and reads the wires at both of
 sign-off's RC corners. Its first round puts a buffer beside each FIFO SRAM
-input and repairs slew, load, setup and hold with margins. Each later round
+input and read data output, and a delay cell ahead of each register port
+output, and repairs slew, load, setup and hold with margins. The delay cells
+give the register read data hold margin in shift mode, where the flat block
+puts the port reference later than the block does. Between the setup and the
+hold repair, every round also repairs hold in shift mode, with a probe clock
+on ``scan_clk``, ``test_mode`` high and the lane clocks held low, to a margin
+of 0.08 ns, since the flat block reads up to 0.05 ns less hold than the block
+on the paths from the top's flops into the partitions. Each later round
 reads the new wires, upsizes the buffers and inverters that still miss their
 load or slew limit by the extracted load, repairs again, and routes every
 signal wire again, until a round finds nothing to do or four rounds have run.

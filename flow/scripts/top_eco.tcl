@@ -110,8 +110,9 @@ proc upsize_violators {} {
 # reaches every register, and the functional clocks and the port budgets
 # fall away. The flat block read up to 0.048 ns less hold than the block on
 # the paths from the top's flops into the partitions at the fast corner, so
-# these repairs keep a margin of 0.08 ns. They run ahead of the functional
-# repairs, which then restore any setup that they cost.
+# these repairs keep a margin of 0.08 ns. They follow the design and setup
+# repairs, because repair_design failed on the global routes of their new
+# buffers (RSZ-0074).
 proc repair_shift_hold {} {
   set controls [get_ports {test_mode scan_en}]
   set lane_clocks [get_ports {lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
@@ -254,12 +255,14 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 # Repair slew, load, setup and hold in functional mode
 # The scan ports are free meanwhile, as in the earlier stages. The wires
 # move when they are routed again, so this round keeps margins.
-repair_shift_hold
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 detailed_placement -max_displacement {3000 1000}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+set_case_analysis 0 $scan_ports
+repair_shift_hold
+unset_case_analysis $scan_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 set_case_analysis 0 $scan_ports
 
@@ -322,11 +325,13 @@ for {set round 2} {$round <= 4} {incr round} {
   global_route -start_incremental
   set before [cell_states]
   upsize_violators
-  repair_shift_hold
   unset_case_analysis $scan_ports
   repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
   detailed_placement -max_displacement {3000 1000}
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+  set_case_analysis 0 $scan_ports
+  repair_shift_hold
+  unset_case_analysis $scan_ports
   repair_timing -hold -hold_margin 0.02 -match_cell_footprint
   set_case_analysis 0 $scan_ports
   detailed_placement -max_displacement {3000 1000}
