@@ -296,4 +296,5 @@ What the SoC must guarantee
   pulse period.
 * Register requests come one at a time, and settings change only through the
   ``SETTINGS_TAG`` commit.
-* ``test_mode`` and ``scan_en`` are held at 0 in functional use.
+* ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in functional use.
+  The functional constraints hold ``scan_clk`` low.

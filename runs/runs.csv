@@ -28,3 +28,6 @@ signoff-6,5917186,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,
 route-4,c8f33c0,fmc_top,detailed route,0.363,0.000,,0.096,0,0,399656,23629,,partition views with scan_clk arcs; scan H-tree balanced in shift mode; repairs legalized before hold repair
 eco-4,c8f33c0,fmc_top,ECO on sign-off RC in four rounds,0.106,0.000,,0.064,0,0,,,,2 FIFO SRAM output pins 3 to 4 fF over their load; reports equal sign-off's to 0 ps
 signoff-t4,c8f33c0,fmc_top,sign-off run without drc,0.106,0.000,,0.020,0,,402170,23811,82.3,slack and gatesim pass; electrical 2 pins; constrained (scan_clk in func); mutants 25 of 30; flat shift hold -0.043 ns fast; core_clk skew 0.721 ns
+signoff-7,5c60ea5,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; same figures as signoff-6 on the same partition layout
+route-5,5c60ea5,fmc_top,detailed route,0.114,0.000,,0.035,0,0,398355,23509,,scan_clk held low in func; scan feed chain and H-tree from the port; top flops aimed 0.08 ns early
+eco-5,8da5e9d,fmc_top,ECO on sign-off RC in four rounds,0.051,0.000,,0.075,0,0,,,,FIFO SRAM outputs buffered; register port delays; shift hold repaired to 0.08 ns; no load or slew miss

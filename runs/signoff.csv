@@ -14,16 +14,17 @@ fmc_group,synth_cells,20124
 fmc_group,timed_endpoints,16467
 fmc_group,wire_length_um,1.20105e+06
 fmc_top,bench_drain_cycles,4268
-fmc_top,cell_area_um2,402969
+fmc_top,bench_full_scale_drain_cycles,4748
+fmc_top,cell_area_um2,402780
 fmc_top,core_area_um2,9.90619e+06
 fmc_top,die_area_um2,9.99522e+06
-fmc_top,excepted_endpoints,16
-fmc_top,exceptions,10
-fmc_top,hold_slack_ns,0.069865
+fmc_top,excepted_endpoints,24
+fmc_top,exceptions,11
+fmc_top,hold_slack_ns,0.051443
 fmc_top,max_delays_ns,8
 fmc_top,period_ns,10
-fmc_top,power_mw,91.6362
-fmc_top,setup_slack_ns,-0.297314
-fmc_top,synth_cells,17231
-fmc_top,timed_endpoints,15328
-fmc_top,wire_length_um,1.97826e+06
+fmc_top,power_mw,91.0845
+fmc_top,setup_slack_ns,0.051022
+fmc_top,synth_cells,17192
+fmc_top,timed_endpoints,15548
+fmc_top,wire_length_um,1.98403e+06
