@@ -16,9 +16,9 @@ The block runs ``core_clk`` at 100 MHz. It is timed at the slow corner (1.08 V,
 Hand-off views
 --------------
 
-The views below are built by make from a clean checkout. The flow does not yet
-reach all of them, and until every level has signed off they are preliminary.
-The table of targets and results says what is met.
+The views below are built by ``make handoff`` from the sign-off databases of
+both levels. Until the block has signed off they are preliminary. The table
+of targets and results says what is met.
 
 ================  ==================  ========================================
 View              Levels              Contents
@@ -79,9 +79,9 @@ the specification (Clocking and timing budgets). The block is constrained with
 0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
 0.05 ns of hold uncertainty.
 
-On the layout of run signoff-t4 the flat insertion of ``core_clk`` is
-4.161 ns at the slow corner and 1.759 ns at the fast corner, with 0.721 ns and
-0.294 ns of skew (``doc/timing_summary.rst``).
+On the layout of run signoff-t5 the flat insertion of ``core_clk`` is
+4.115 ns at the slow corner and 1.761 ns at the fast corner, with 0.668 ns and
+0.302 ns of skew (``doc/timing_summary.rst``).
 
 The core port budgets count from the mean arrival of ``core_clk`` at the
 block's port registers, which the timing summary gives. Clock the registers at
@@ -298,3 +298,14 @@ What the SoC must guarantee
   ``SETTINGS_TAG`` commit.
 * ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in functional use.
   The functional constraints hold ``scan_clk`` low.
+
+Open items and known limitations
+--------------------------------
+
+* The block is not signed off. Its sign-off run (signoff-t5) passes every
+  check but the mutant score of its testbench, 25 of 30 drawn mutants against
+  26 needed. The partition signs off.
+* Capture mode of scan is not constrained by any mode, so the masks above
+  are needed.
+* The electromigration limits at 125 C are derived from the kit's 105 C
+  figures, which is an assumption (see the README).

@@ -78,3 +78,29 @@ repair added 35 hold buffers (37 endpoints inside its margin). Later rounds
 added one each. Round 3's route lengthened the worst path, the merger's
 stream-buffer read pointer into its write data, to -0.099 ns, and round 4
 repaired it to +0.051 ns.
+
+Sign-off run and flat checks
+----------------------------
+
+The block's run signoff-t5 (every check, recorded) gives SIGNOFF OPEN: 29
+checks pass, DRC, LVS, slack, electrical, constrained, gatesim and IR among
+them, and the mutant score stays open at 25 of 30 with 19 of 20 in control.
+Its figures equal the ECO's final ones: functional setup +0.051 ns at the
+slow corner and hold +0.075 ns at the fast one, shift hold +0.170 ns (slow)
+and +0.051 ns (fast). IR drop is 1.53 mV on VDD (0.127%) and 1.49 mV on VSS
+(0.124%), power 91.1 mW at the workload.
+
+==================  ===========================================  ======
+Script              Figure                                       Result
+==================  ===========================================  ======
+flat timing         func setup +0.051 ns, hold +0.123 ns (slow)  PASS
+                    and +0.023 ns (fast); shift hold +0.123 ns
+                    (slow) and +0.023 ns (fast)
+clock tree          core_clk 4.115 ns, skew 0.668 ns (slow);     PASS
+                    1.761 ns, 0.302 ns (fast); lane_clk 1.210
+                    ns, 0.436 ns (slow)
+==================  ===========================================  ======
+
+The flat block's worst hold now lies inside the partitions, at the
+partition's own figure, and the register read data ports no longer set it.
+The skew fell from 0.721 ns to 0.668 ns with the top's flops aimed early.

@@ -14,60 +14,57 @@ words with a CRC-32 to the host bridge. It is built as one top level
 
 ## Status
 
-The design is not signed off. The partition `fmc_group` gives SIGNOFF PASS
-(run signoff-6 of commit 5917186's RTL and flow, recorded in `runs/signoff.csv`).
-The block `fmc_top` was rebuilt on that partition by the flow of commit
-c8f33c0 and checked by the sign-off command with every check but DRC
-(run signoff-t4, `runs/closure_back_end.rst`): slack, gate-level simulation,
-LVS, IR drop, antennas, crossings, equivalence, bench and coverage pass, and
-it fails on two FIFO SRAM output loads, on the partitions' `scan_clk` pins
-left unclocked in functional mode, and on its mutant score. DRC of this
-layout was started beside it and had not finished when these figures were
-written; the previous layout was DRC clean. The project's scripts ran on the
-same outputs (`make flat-timing clock-tree flat-gray eco-timing em-check
-xcheck-netlist top-scan-sim release-check-gates`). The full `make signoff`
-from a clean checkout has not been run on these commits, so no block run is
-recorded in `runs/signoff.csv`. The two RTL fixes since the freeze and the
-runs that asked for them are in `runs/closure_fixes.rst`.
+The design is not signed off, because the block's mutant score is one short.
+The partition `fmc_group` gives SIGNOFF PASS, and passes the release bars
+(run signoff-7 on commit 5c60ea5, recorded in `runs/signoff.csv`, with the
+same figures as signoff-6). The block `fmc_top` was rebuilt on that partition
+by the flow of commit 8da5e9d, and its run signoff-t5 (every check, recorded)
+gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, slack, electrical, constraints,
+gate-level simulation and IR drop among them, and the mutant score is open at
+25 of 30 (26 needed). The project's scripts ran on the same outputs and pass
+(`make flat-timing clock-tree flat-gray eco-timing em-check top-scan-sim
+xcheck-netlist release-check-gates`). The record of this back end is
+`runs/closure_fifth.rst`. These figures come from separate make runs on one
+build; the full `make signoff` from a clean checkout has not been run on these
+commits, and the block's release run (`signoff run --release`) was not run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| drain cycles, partition bench workload | at most 5,000 | 4,154 | signoff-6 |
-| drain cycles, block bench workload | at most 5,000 | 4,268; 4,748 with full-scale samples (16.6 bits a sample) | signoff-t4 |
-| partition bench | every run passes | 8 of 8 runs | signoff-6 |
-| block bench | every run passes | 12 of 12 runs | signoff-t4 |
-| mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff-6 |
-| mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | signoff-t4 |
-| line and branch coverage, partition | 90% | 100.0%, 98.6% | signoff-6 |
-| line and branch coverage, block | 90% | 99.7%, 98.7% | signoff-t4 |
-| gate-level simulation, random and all-ones starts | every run passes | partition and block pass | signoff-6, signoff-t4 |
+| drain cycles, partition bench workload | at most 5,000 | 4,154 | signoff-7 |
+| drain cycles, block bench workload | at most 5,000 | 4,268; 4,748 with full-scale samples (16.6 bits a sample) | signoff-t5 |
+| partition bench | every run passes | 8 of 8 runs | signoff-7 |
+| block bench | every run passes | 12 of 12 runs | signoff-t5 |
+| mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff-7 |
+| mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | signoff-t5 |
+| line and branch coverage, partition | 90% | 100.0%, 98.6% | signoff-7 |
+| line and branch coverage, block | 90% | 99.7%, 98.7% | signoff-t5 |
+| gate-level simulation, random and all-ones starts | every run passes | partition and block pass | signoff-7, signoff-t5 |
 | no unknown control output after reset | none | none in 647 samples per level, RTL and synthesized netlists | `make xcheck xcheck-netlist` |
 | release to first accumulator write | at most 8 cycles, all four partitions in one cycle | 7 cycles, same cycle, RTL and block netlist | `make release-check-gates` |
 | scan chains shift | every chain | 14 of 14 on the final netlists (partition 1,315, 1,308, 877; top 1,661, 1,661) | `make top-scan-sim` |
-| partition cells | about 17,000 (planned 18,500, see the plan, Size) | 18,524 logic cells, 25,630 placed | signoff-6, `runs/cells.rst` |
-| top cells | about 10,000 (planned 17,200) | 17,192 synthesized, 23,811 placed | signoff-t4 |
-| partition outline | 1,870,000 um2 | 1,861,200 um2 (1,070.40 x 1,738.80 um) | signoff-6 |
-| die | 10,050,000 um2 | 9,995,200 um2 (4,481.76 x 2,230.20 um) | signoff-t4 |
-| partition, func and shift | setup and hold met | setup +0.699 ns (slow), hold +0.023 ns (fast); shift hold +0.123 ns (slow), +0.023 ns (fast) | signoff-6 |
-| block, func mode | setup and hold met | setup +0.106 ns (slow), hold +0.064 ns (fast); flat +0.106 ns and +0.023 ns | signoff-t4, `make flat-timing` |
-| block, shift mode | setup and hold met | block run: hold +0.184 ns (slow), +0.020 ns (fast); flat: +0.118 ns (slow), -0.043 ns on 34 output ports (fast, open) | signoff-t4, `make flat-timing` |
+| partition cells | about 17,000 (planned 18,500, see the plan, Size) | 18,524 logic cells, 25,630 placed | signoff-7, `runs/cells.rst` |
+| top cells | about 10,000 (planned 17,200) | 17,192 synthesized, 23,509 routed before the ECO | signoff-t5 |
+| partition outline | 1,870,000 um2 | 1,861,200 um2 (1,070.40 x 1,738.80 um) | signoff-7 |
+| die | 10,050,000 um2 | 9,995,200 um2 (4,481.76 x 2,230.20 um) | signoff-t5 |
+| partition, func and shift | setup and hold met | setup +0.699 ns (slow), hold +0.023 ns (fast); shift hold +0.123 ns (slow), +0.023 ns (fast) | signoff-7 |
+| block, func mode | setup and hold met | setup +0.051 ns (slow), hold +0.075 ns (fast); flat +0.051 ns and +0.023 ns | signoff-t5, `make flat-timing` |
+| block, shift mode | setup and hold met | block run: hold +0.170 ns (slow), +0.051 ns (fast); flat: +0.123 ns (slow), +0.023 ns (fast) | signoff-t5, `make flat-timing` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns across the block | 4.115 ns, 0.668 ns (slow); 1.761 ns, 0.302 ns (fast) | `make clock-tree` |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.210 ns, 0.436 ns (slow); 0.514 ns, 0.173 ns (fast) | `make clock-tree` |
+| static IR drop per rail | 1.5% per level | partition 0.07%; block VDD 1.53 mV (0.127%), VSS 1.49 mV (0.124%) | signoff-7, signoff-t5 |
+| slew, load, fanout | within limits | clean at both levels | signoff-7, signoff-t5 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-7, signoff-t5 |
+| power at the workload | | partition 16.4 mW; block 91.1 mW with its four partitions | signoff-7, signoff-t5 |
 | ECO timing against sign-off | within 20 ps, ten worst endpoints | 0.000 ns in every mode, corner and side | `make eco-timing` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns across the block | 4.161 ns, 0.721 ns (slow, open); 1.759 ns, 0.294 ns (fast) | `make clock-tree` |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.211 ns, 0.436 ns (slow); 0.513 ns, 0.173 ns (fast) | `make clock-tree` |
 | Gray buses, all 8, flat | spread 2.0 ns, 8.0 ns | all 16 bus checks pass | `make flat-gray` |
-| static IR drop per rail | 1.5% per level | partition 0.07%; block VDD 2.43 mV (0.20%), VSS 1.84 mV (0.15%) | signoff-6, signoff-t4 |
-| DC electromigration, 125 C | every segment within its limit | worst 0.32 of the limit (block VSS, Metal1); see the note below | `make em-check` |
-| slew, load, fanout | within limits | partition clean; block 2 FIFO SRAM output pins at 66.5 and 67.9 fF against 64 fF (open) | signoff-6, signoff-t4 |
-| DRC, LVS, antennas | clean | partition clean; block LVS and antennas clean, DRC not finished | signoff-6, signoff-t4 |
-| power at the workload | | partition 16.4 mW; block 91.1 mW with its four partitions | signoff-6, signoff-t4 |
+| DC electromigration, 125 C | every segment within its limit | worst 0.26 of the limit (block VDD, Metal1); see the note below | `make em-check` |
 
-Open items stand in `signoff/pending`, one row each, with their best figure
-and cause. They are the block's mutant score (25 of 30,
-with survivors that no scenario tried reaches), the two FIFO SRAM output
-loads, the functional mode's missing `scan_clk` definition for the partition
-pins, the flat fast-corner shift hold on the `reg_rdata` output ports (a
-difference of reference point between the flat and the block run) and the
-flat `core_clk` skew, 21 ps over its limit.
+The one open item stands in `signoff/pending` with its best figure and
+cause: the block's mutant score. Two of its survivors (20 and 22) change
+nothing at the block's ports, and a probe bound to the compressor's clock
+gates caught both in hand-built runs, but the bench may not reach inside the
+design, so that probe is not part of it. No scenario tried reaches the
+others.
 
 The electromigration check takes its limits from the kit's process
 specification, which gives them at 105 C; the 125 C values are derived with
