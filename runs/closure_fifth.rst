@@ -3,7 +3,9 @@ Closure: the block's fifth back end
 
 The block was rebuilt from floorplan on the partition of signoff-6, whose
 run was repeated as signoff-7 on commit 5c60ea5 with the same figures
-(SIGNOFF PASS, recorded). The layout comes from ``make top-finish`` of commit
+(SIGNOFF PASS, recorded). A further partition run with the release bars
+(``signoff run --release``, commit 8f7da74) also gave SIGNOFF PASS, with
+30 checks passed. The layout comes from ``make top-finish`` of commit
 8da5e9d, threads pinned at 8. Four changes answer the fourth layout's open
 items.
 

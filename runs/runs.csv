@@ -31,3 +31,5 @@ signoff-t4,c8f33c0,fmc_top,sign-off run without drc,0.106,0.000,,0.020,0,,402170
 signoff-7,5c60ea5,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; same figures as signoff-6 on the same partition layout
 route-5,5c60ea5,fmc_top,detailed route,0.114,0.000,,0.035,0,0,398355,23509,,scan_clk held low in func; scan feed chain and H-tree from the port; top flops aimed 0.08 ns early
 eco-5,8da5e9d,fmc_top,ECO on sign-off RC in four rounds,0.051,0.000,,0.075,0,0,,,,FIFO SRAM outputs buffered; register port delays; shift hold repaired to 0.08 ns; no load or slew miss
+release-1,8f7da74,fmc_group,sign-off run with the release bars,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
+signoff-t5,8f7da74,fmc_top,full sign-off run (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; flat timing and clock tree pass
