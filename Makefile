@@ -67,16 +67,24 @@ include flow/reports.mk
 
 # Whole sign-off of both levels, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
-# the end if any did. The flat checks read both levels' sign-off outputs.
-SIGNOFF_STEPS = \
-  "signoff run signoff/fmc_group.toml --out build/signoff/fmc_group" \
+# the end if any did. The partition's own steps run beside the top's flow,
+# which reads only the partition's views; the top's sign-off reads the
+# partition's report, and the flat checks read both levels' outputs.
+# SIGNOFF_ARGS adds options to both sign-off runs, such as --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_GROUP_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_GROUP_STEPS = \
+  "signoff run signoff/fmc_group.toml -j $(SIGNOFF_GROUP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_group" \
   "$(MAKE) group-scan-sim" \
   "$(MAKE) gray-report GRAY_DB=build/signoff/fmc_group/layout/final.odb GRAY_REPORTS=build/reports/routed \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
-  "$(MAKE) xcheck" \
+  "$(MAKE) xcheck"
+SIGNOFF_TOP_STEPS = \
+  "$(MAKE) top-finish"
+SIGNOFF_LATE_STEPS = \
   "$(MAKE) xcheck-netlist" \
-  "$(MAKE) top-finish" \
-  "signoff run signoff/fmc_top.toml --out build/signoff/fmc_top" \
+  "signoff run signoff/fmc_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top" \
   "$(MAKE) eco-timing" \
   "$(MAKE) eco-timing-faults" \
   "$(MAKE) top-scan-sim" \
@@ -87,12 +95,25 @@ SIGNOFF_STEPS = \
   "$(MAKE) flat-gray" \
   "$(MAKE) em-check" \
   "$(MAKE) em-check-faults"
+SIGNOFF_GROUP_LOG = build/signoff/group_steps.log
+
+# Run a list of steps; $$failed is set to 1 if any fails
+define signoff_steps
+for step in $(1); do \
+  echo "== $$step"; \
+  if ! $$step; then echo "== FAILED: $$step"; failed=1; fi; \
+done
+endef
 
 .PHONY: signoff
 signoff: group-views
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if ! $$step; then echo "== FAILED: $$step"; failed=1; fi; \
-	done; \
+	@mkdir -p build/signoff; \
+	( failed=0; $(call signoff_steps,$(SIGNOFF_GROUP_STEPS)); exit $$failed ) \
+	  > $(SIGNOFF_GROUP_LOG) 2>&1 & group=$$!; \
+	echo "== partition steps in the background, log $(SIGNOFF_GROUP_LOG)"; \
+	failed=0; \
+	$(call signoff_steps,$(SIGNOFF_TOP_STEPS)); \
+	if ! wait $$group; then failed=1; fi; \
+	echo "== partition steps:"; cat $(SIGNOFF_GROUP_LOG); \
+	$(call signoff_steps,$(SIGNOFF_LATE_STEPS)); \
 	exit $$failed
