@@ -79,9 +79,10 @@ the specification (Clocking and timing budgets). The block is constrained with
 0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
 0.05 ns of hold uncertainty.
 
-On the layout of run signoff-t5 the flat insertion of ``core_clk`` is
-4.115 ns at the slow corner and 1.761 ns at the fast corner, with 0.668 ns and
-0.302 ns of skew (``doc/timing_summary.rst``).
+On the layout of release 1.0 (run clean-1, the same layout as signoff-t5) the
+flat insertion of ``core_clk`` is 4.115 ns at the slow corner and 1.761 ns at
+the fast corner, with 0.668 ns and 0.302 ns of skew
+(``doc/timing_summary.rst``).
 
 The core port budgets count from the mean arrival of ``core_clk`` at the
 block's port registers, which the timing summary gives. Clock the registers at
@@ -302,9 +303,10 @@ What the SoC must guarantee
 Open items and known limitations
 --------------------------------
 
-* The block is not signed off. Its sign-off run (signoff-t5) passes every
-  check but the mutant score of its testbench, 25 of 30 drawn mutants against
-  26 needed. The partition signs off.
+* Release 1.0 is not signed off. The block's sign-off run of the release
+  (clean-1) passes every check but the mutant score of its testbench, 25 of
+  30 drawn mutants against 26 needed, and its release run fails on that
+  score alone. The partition signs off and passes its release run.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

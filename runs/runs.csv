@@ -33,3 +33,7 @@ route-5,5c60ea5,fmc_top,detailed route,0.114,0.000,,0.035,0,0,398355,23509,,scan
 eco-5,8da5e9d,fmc_top,ECO on sign-off RC in four rounds,0.051,0.000,,0.075,0,0,,,,FIFO SRAM outputs buffered; register port delays; shift hold repaired to 0.08 ns; no load or slew miss
 release-1,8f7da74,fmc_group,sign-off run with the release bars,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
 signoff-t5,8f7da74,fmc_top,full sign-off run (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; flat timing and clock tree pass
+clean-1,fa66c8f,fmc_group,make signoff from a clean checkout (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 29 checks passed; layout byte-identical to signoff-7's build
+clean-1,fa66c8f,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; every project step passes; layout identical to signoff-t5's
+release-2,fa66c8f,fmc_group,sign-off run with the release bars on clean-1,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
+release-3,fa66c8f,fmc_top,sign-off run with the release bars on signoff-t5's build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF FAIL; 30 checks passed; mutants 25 of 30 failed

@@ -12,59 +12,81 @@ words with a CRC-32 to the host bridge. It is built as one top level
 |---|---|
 | ![Routed fmc_group](runs/fmc_group_routed.png) | ![Routed fmc_top](runs/fmc_top_routed.png) |
 
-## Status
+## Release 1.0: not signed off
 
-The design is not signed off, because the block's mutant score is one short.
-The partition `fmc_group` gives SIGNOFF PASS, and passes the release bars
-(run signoff-7 on commit 5c60ea5, recorded in `runs/signoff.csv`, with the
-same figures as signoff-6). The block `fmc_top` was rebuilt on that partition
-by the flow of commit 8da5e9d, and its run signoff-t5 (every check, recorded)
-gives SIGNOFF OPEN: 29 checks pass, DRC, LVS, slack, electrical, constraints,
-gate-level simulation and IR drop among them, and the mutant score is open at
-25 of 30 (26 needed). The project's scripts ran on the same outputs and pass
-(`make flat-timing clock-tree flat-gray eco-timing em-check top-scan-sim
-xcheck-netlist release-check-gates`). The record of this back end is
-`runs/closure_fifth.rst`. These figures come from separate make runs on one
-build; the full `make signoff` from a clean checkout has not been run on these
-commits, and the block's release run (`signoff run --release`) was not run.
+This is release 1.0. Its figures come from one `make signoff
+SIGNOFF_ARGS=--record` run from a clean checkout of commit fa66c8f with an
+empty `build/` (run clean-1, 2026-12-25), which rebuilt both levels from the
+RTL to GDS and ran the sign-off command on each level and every project
+script. Its sign-off figures are in `runs/signoff.csv` and the run is
+described in `runs/release_1.rst`. The routed block of clean-1 is the block of
+the earlier run signoff-t5: its DEF, database and netlist are byte-identical,
+and its GDS differs only in the stream's date stamps.
+
+**The design is not signed off.** The partition `fmc_group` gives SIGNOFF
+PASS. The block `fmc_top` gives SIGNOFF OPEN: 29 checks pass, DRC, LVS,
+slack, electrical, constraints, gate-level simulation and IR drop among them,
+and the mutant score of its testbench is one short, 25 of 30 drawn mutants
+caught against 26 needed. Every project script passes on the same outputs.
+The release runs (`signoff run --release`) give SIGNOFF PASS for `fmc_group`
+(30 checks, on the clean-1 build) and SIGNOFF FAIL for `fmc_top` (30 checks
+pass, mutants fail, on the signoff-t5 build at commit fa66c8f).
+
+Missing for sign-off:
+
+- The block's mutant score, 25 of 30 (26 needed; 19 of 20 in control),
+  which stands in `signoff/pending` with its survivors. Three rounds of new
+  scenarios caught none of them. By reading the design, survivors 10, 20 and
+  22 change nothing that the block's ports show: 10 leaves a flag without
+  reset that is written before it is read, 20 delays a partition reset
+  synchronizer stage while the top's reset holds every consumer, and 22
+  holds the compressor clock gate open. Survivor 12 makes a released gate
+  reader discard its head word in the cycle that `ctl_abandon` reaches it,
+  one cycle early. That shows at the ports only when the word is the next
+  A-scan's marker and the next fire follows one cycle later, or when it
+  carries the gap bit, so a test must bring that word to one partition's
+  buffer head in that exact core cycle, through the lane clock crossing;
+  the three rounds did not try it.
+  No stall pattern tried reaches survivors 5 and 108.
+- Until the block signs off, the hand-off views (`make handoff`) are
+  preliminary.
+
+Every other target in the table below is met on clean-1.
+
+Not part of sign-off: the capture mode of scan (scan_en low with every tree
+on scan_clk) is constrained by no mode, so a pattern generator must mask the
+flops that the integration notes list.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| drain cycles, partition bench workload | at most 5,000 | 4,154 | signoff-7 |
-| drain cycles, block bench workload | at most 5,000 | 4,268; 4,748 with full-scale samples (16.6 bits a sample) | signoff-t5 |
-| partition bench | every run passes | 8 of 8 runs | signoff-7 |
-| block bench | every run passes | 12 of 12 runs | signoff-t5 |
-| mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff-7 |
-| mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | signoff-t5 |
-| line and branch coverage, partition | 90% | 100.0%, 98.6% | signoff-7 |
-| line and branch coverage, block | 90% | 99.7%, 98.7% | signoff-t5 |
-| gate-level simulation, random and all-ones starts | every run passes | partition and block pass | signoff-7, signoff-t5 |
-| no unknown control output after reset | none | none in 647 samples per level, RTL and synthesized netlists | `make xcheck xcheck-netlist` |
-| release to first accumulator write | at most 8 cycles, all four partitions in one cycle | 7 cycles, same cycle, RTL and block netlist | `make release-check-gates` |
-| scan chains shift | every chain | 14 of 14 on the final netlists (partition 1,315, 1,308, 877; top 1,661, 1,661) | `make top-scan-sim` |
-| partition cells | about 17,000 (planned 18,500, see the plan, Size) | 18,524 logic cells, 25,630 placed | signoff-7, `runs/cells.rst` |
-| top cells | about 10,000 (planned 17,200) | 17,192 synthesized, 23,509 routed before the ECO | signoff-t5 |
-| partition outline | 1,870,000 um2 | 1,861,200 um2 (1,070.40 x 1,738.80 um) | signoff-7 |
-| die | 10,050,000 um2 | 9,995,200 um2 (4,481.76 x 2,230.20 um) | signoff-t5 |
-| partition, func and shift | setup and hold met | setup +0.699 ns (slow), hold +0.023 ns (fast); shift hold +0.123 ns (slow), +0.023 ns (fast) | signoff-7 |
-| block, func mode | setup and hold met | setup +0.051 ns (slow), hold +0.075 ns (fast); flat +0.051 ns and +0.023 ns | signoff-t5, `make flat-timing` |
-| block, shift mode | setup and hold met | block run: hold +0.170 ns (slow), +0.051 ns (fast); flat: +0.123 ns (slow), +0.023 ns (fast) | signoff-t5, `make flat-timing` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns across the block | 4.115 ns, 0.668 ns (slow); 1.761 ns, 0.302 ns (fast) | `make clock-tree` |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.210 ns, 0.436 ns (slow); 0.514 ns, 0.173 ns (fast) | `make clock-tree` |
-| static IR drop per rail | 1.5% per level | partition 0.07%; block VDD 1.53 mV (0.127%), VSS 1.49 mV (0.124%) | signoff-7, signoff-t5 |
-| slew, load, fanout | within limits | clean at both levels | signoff-7, signoff-t5 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-7, signoff-t5 |
-| power at the workload | | partition 16.4 mW; block 91.1 mW with its four partitions | signoff-7, signoff-t5 |
-| ECO timing against sign-off | within 20 ps, ten worst endpoints | 0.000 ns in every mode, corner and side | `make eco-timing` |
-| Gray buses, all 8, flat | spread 2.0 ns, 8.0 ns | all 16 bus checks pass | `make flat-gray` |
-| DC electromigration, 125 C | every segment within its limit | worst 0.26 of the limit (block VDD, Metal1); see the note below | `make em-check` |
-
-The one open item stands in `signoff/pending` with its best figure and
-cause: the block's mutant score. Two of its survivors (20 and 22) change
-nothing at the block's ports, and a probe bound to the compressor's clock
-gates caught both in hand-built runs, but the bench may not reach inside the
-design, so that probe is not part of it. No scenario tried reaches the
-others.
+| drain cycles, partition bench workload | at most 5,000 | 4,154 | clean-1 |
+| drain cycles, block bench workload | at most 5,000 | 4,268; 4,748 with full-scale samples (16.6 bits a sample) | clean-1 |
+| partition bench | every run passes | 8 of 8 runs | clean-1 |
+| block bench | every run passes | 12 of 12 runs | clean-1 |
+| mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | clean-1 |
+| mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | clean-1 |
+| line and branch coverage, partition | 90% | 100.0%, 98.6% | clean-1 |
+| line and branch coverage, block | 90% | 99.7%, 98.7% | clean-1 |
+| gate-level simulation, random and all-ones starts | every run passes | partition and block pass | clean-1 |
+| no unknown control output after reset | none | none in 647 samples per level, RTL and synthesized netlists | clean-1, `make xcheck xcheck-netlist` |
+| release to first accumulator write | at most 8 cycles, all four partitions in one cycle | 7 cycles, same cycle, RTL and block netlist | clean-1, `make release-check-gates` |
+| scan chains shift | every chain | 14 of 14 on the final netlists (partition 1,315, 1,308, 877; top 1,661, 1,661) | clean-1, `make top-scan-sim` |
+| partition cells | about 17,000 (planned 18,500, see the plan, Size) | 18,524 logic cells, 25,630 placed | clean-1, `runs/cells.rst` |
+| top cells | about 10,000 (planned 17,200) | 17,192 synthesized, 23,509 routed before the ECO | clean-1 |
+| partition outline | 1,870,000 um2 | 1,861,200 um2 (1,070.40 x 1,738.80 um) | clean-1 |
+| die | 10,050,000 um2 | 9,995,200 um2 (4,481.76 x 2,230.20 um) | clean-1 |
+| partition, func and shift | setup and hold met | setup +0.699 ns (slow), hold +0.023 ns (fast); shift hold +0.123 ns (slow), +0.023 ns (fast) | clean-1 |
+| block, func mode | setup and hold met | setup +0.051 ns (slow), hold +0.075 ns (fast); flat +0.051 ns and +0.023 ns | clean-1, `make flat-timing` |
+| block, shift mode | setup and hold met | block run: hold +0.170 ns (slow), +0.051 ns (fast); flat: +0.123 ns (slow), +0.023 ns (fast) | clean-1, `make flat-timing` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns across the block | 4.115 ns, 0.668 ns (slow); 1.761 ns, 0.302 ns (fast) | clean-1, `make clock-tree` |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.210 ns, 0.436 ns (slow); 0.514 ns, 0.173 ns (fast) | clean-1, `make clock-tree` |
+| static IR drop per rail | 1.5% per level | partition 0.07%; block VDD 1.53 mV (0.127%), VSS 1.49 mV (0.124%) | clean-1 |
+| slew, load, fanout | within limits | clean at both levels | clean-1 |
+| DRC, LVS, antennas | clean | clean at both levels; a stricter antenna deck, run once outside `make` on the block GDS, finds none | clean-1, `runs/release_1.rst` |
+| power at the workload | | partition 16.4 mW; block 91.1 mW with its four partitions | clean-1 |
+| ECO timing against sign-off | within 20 ps, ten worst endpoints | 0.000 ns in every mode, corner and side | clean-1, `make eco-timing` |
+| Gray buses, all 8, flat | spread 2.0 ns, 8.0 ns | all 16 bus checks pass | clean-1, `make flat-gray` |
+| DC electromigration, 125 C | every segment within its limit | worst 0.26 of the limit (block VDD, Metal1); see the note below | clean-1, `make em-check` |
 
 The electromigration check takes its limits from the kit's process
 specification, which gives them at 105 C; the 125 C values are derived with
@@ -109,7 +131,7 @@ signed off.
 | `make release-check release-check-gates` | release to accumulator write on every firing, at RTL and on the block's netlist |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest and its check |
 | `make timing-summary gray-doc` | writes `doc/timing_summary.rst` and `doc/gray_buses.rst` from the finished runs |
-| `make signoff` | rebuilds both levels to GDS and runs the sign-off command on each and the project's scripts (hours, outside CI) |
+| `make signoff` | rebuilds both levels to GDS and runs the sign-off command on each and the project's scripts, with the partition's steps beside the top's flow; `SIGNOFF_ARGS=--record` records both runs (about four hours, outside CI) |
 
 Each project check has a fault target (`*-faults`) that plants a bad input
 and expects the check to fail. Build results go to `build/`, which you can
