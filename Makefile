@@ -64,6 +64,7 @@ include flow/em.mk
 include flow/handoff.mk
 include flow/xcheck_netlist.mk
 include flow/reports.mk
+include flow/probes.mk
 
 # Whole sign-off of both levels, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
