@@ -306,7 +306,9 @@ Open items and known limitations
 * Release 1.0 is not signed off. The block's sign-off run of the release
   (clean-1) passes every check but the mutant score of its testbench, 25 of
   30 drawn mutants against 26 needed, and its release run fails on that
-  score alone. The partition signs off and passes its release run.
+  score alone. The partition signs off and passes its release run. Read
+  through to the block's ports, the surviving mutants change nothing at
+  them; that reading is not proved.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

@@ -92,6 +92,7 @@ Open
 ----
 
 The block's mutant score stays open in ``signoff/pending``, after three
-rounds of new scenarios; the README gives what limits each survivor. The
+rounds of new scenarios; ``runs/mutant_survivors.rst`` follows each survivor
+to the block's ports. The
 design is therefore not signed off, and the hand-off views built from
 clean-1 are preliminary.

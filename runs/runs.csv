@@ -21,7 +21,7 @@ route-2,9fe8e1c,fmc_top,global route (failed),-0.307,-0.551,,0.101,0,,,,,long-wi
 route-3,9fe8e1c,fmc_top,detailed route,0.133,0.000,,0.085,0,0,399908,23585,,channel wires driven from one end; figures at global route; 0 router and antenna violations
 signoff-t1,9fe8e1c,fmc_top,full sign-off run (stopped in DRC),-0.317,-0.430,,-0.189,0,,,,,shift hold on the top chain inputs; 41 loads over; unread inputs and crossings unlisted; gatesim fails
 eco-1,851bcf1,fmc_top,ECO on extracted wires,0.299,0.000,,0.055,0,0,,,,nominal extraction; FIFO SRAM inputs up to 0.92 ns of slew after rerouting
-signoff-t2,851bcf1,fmc_top,full sign-off run (stopped in DRC),-0.030,-0.030,,,0,,,,,8,384 Min_Area markers: extraction before write_db dropped the router patches
+signoff-t2,851bcf1,fmc_top,full sign-off run (stopped in DRC),-0.030,-0.030,,,0,,,,,"8,384 Min_Area markers: extraction before write_db dropped the router patches"
 eco-2,851bcf1,fmc_top,ECO on extracted wires,0.296,0.000,,0.067,0,0,,,,buffers at the FIFO SRAM inputs; database written before extraction
 signoff-t3,851bcf1,fmc_top,full sign-off run,-0.297,-0.332,,0.033,0,,,,,routing clean; setup on the stream-buffer read pointer and 9 loads over; gatesim fails; flat shift hold -0.780 ns
 signoff-6,5917186,fmc_group,full sign-off run (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS after the lane buffer and compressor clock-gate changes; mutants 27 of 30 and 17 of 20
@@ -37,3 +37,4 @@ clean-1,fa66c8f,fmc_group,make signoff from a clean checkout (recorded),0.699,0.
 clean-1,fa66c8f,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; every project step passes; layout identical to signoff-t5's
 release-2,fa66c8f,fmc_group,sign-off run with the release bars on clean-1,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
 release-3,fa66c8f,fmc_top,sign-off run with the release bars on signoff-t5's build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF FAIL; 30 checks passed; mutants 25 of 30 failed
+release-fill-1,b11a1f0,fmc_top,release-fill probe (make probe-release-fill and its fault run),,,,,,,,,,probe: 368 releases; fill at release at most 13; 0 gap words at a released head; fault run with high-water 16: 104

@@ -36,18 +36,22 @@ Missing for sign-off:
 
 - The block's mutant score, 25 of 30 (26 needed; 19 of 20 in control),
   which stands in `signoff/pending` with its survivors. Three rounds of new
-  scenarios caught none of them. By reading the design, survivors 10, 20 and
-  22 change nothing that the block's ports show: 10 leaves a flag without
-  reset that is written before it is read, 20 delays a partition reset
-  synchronizer stage while the top's reset holds every consumer, and 22
-  holds the compressor clock gate open. Survivor 12 makes a released gate
-  reader discard its head word in the cycle that `ctl_abandon` reaches it,
-  one cycle early. That shows at the ports only when the word is the next
-  A-scan's marker and the next fire follows one cycle later, or when it
-  carries the gap bit, so a test must bring that word to one partition's
-  buffer head in that exact core cycle, through the lane clock crossing;
-  the three rounds did not try it.
-  No stall pattern tried reaches survivors 5 and 108.
+  scenarios caught none of them. Read through to the block's ports, none of
+  the five survivors of the full draw changes anything that the ports show
+  (`runs/mutant_survivors.rst`): 5 turns predictor bubbles into residual
+  writes at a block position that the next trace rewrites, 10 leaves a flag
+  without reset that is written before it is read, 20 asserts one
+  partition's reset one edge late while the top's reset already holds every
+  consumer, and 22 holds the compressor clock gate open. Survivor 12 makes a
+  gate reader take its head word one cycle early when `ctl_abandon` arrives.
+  The deskew controller's guard hides this for an armed reader. For a
+  released reader it shows only with a lost-word (gap) word or a kept
+  marker. A released reader never got a gap word in the release-fill probe
+  (0 in 368 releases, `make probe-release-fill`). A kept marker is
+  discarded anyway, because the lane reset that caused the abandon also
+  abandons the next firing. These readings come from the RTL and are not
+  proved. Survivor 108 (control) shows only if the sample reader can starve
+  inside a trace, which no stall pattern produced.
 - Until the block signs off, the hand-off views (`make handoff`) are
   preliminary.
 
@@ -129,6 +133,7 @@ signed off.
 | `make xcheck xcheck-netlist` | the four-state reset simulation on the RTL and on the synthesized netlists |
 | `make top-scan-sim group-scan-sim` | shifts a pattern through every scan chain of the final netlists |
 | `make release-check release-check-gates` | release to accumulator write on every firing, at RTL and on the block's netlist |
+| `make probe-release-fill` | a probe that reports the lane buffer fill at each release and any lost word that reaches a released gate reader, over 24 sets of lane clock phases; it judges nothing (`-fault` plants a raised high-water mark) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest and its check |
 | `make timing-summary gray-doc` | writes `doc/timing_summary.rst` and `doc/gray_buses.rst` from the finished runs |
 | `make signoff` | rebuilds both levels to GDS and runs the sign-off command on each and the project's scripts, with the partition's steps beside the top's flow; `SIGNOFF_ARGS=--record` records both runs (about four hours, outside CI) |
