@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench bench-group bench-top early-group early-top cases group-scan-sim group-scan-sim-faults \
+.PHONY: all ci bench bench-group bench-top bind-checks bind-checks-faults bind-checks-flat early-group early-top cases group-scan-sim group-scan-sim-faults \
   top-scan-sim
 
 all: group-place
@@ -24,6 +24,17 @@ bench-group:
 
 bench-top:
 	signoff run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-bench
+
+# Checks bound to the block's SRAM macros and clock gates, with their bad inputs
+# The block's sign-off runs them as its extra bench.
+bind-checks:
+	tests/bind_checks/run.sh
+
+bind-checks-faults:
+	tests/bind_checks/run.sh --faults
+
+bind-checks-flat:
+	tests/bind_checks/run.sh --flat
 
 # Constraints against the limits before routing
 early-group: group-place
@@ -56,7 +67,7 @@ top-scan-sim: top-finish
 	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
-ci: bench xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
+ci: bench bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
 include flow/release.mk

@@ -400,6 +400,24 @@ synchronous release. The top's synchronizer drives the groups' ``core_rst_n``,
 so all levels leave reset in a fixed cycle relation. ``test_mode`` holds every
 synchronizer's output inactive.
 
+================================  ============  ====================  =====================
+Synchronizer                      Clock         Input                 Output
+================================  ============  ====================  =====================
+top ``u_core_reset_sync``         ``core_clk``  block ``core_rst_n``  ``core_reset_n``
+group ``u_core_reset_sync``       ``core_clk``  group ``core_rst_n``  ``core_reset_n``
+group ``u_lane_reset_sync``       ``lane_clk``  ``lane_rst_n``        ``lane_reset_n``
+group ``u_core_reset_lane_sync``  ``lane_clk``  group ``core_rst_n``  ``core_reset_lane_n``
+================================  ============  ====================  =====================
+
+An output falls as soon as its input falls, whether its clock runs or not,
+and rises at the second rising edge of its clock after the input rises.
+
+Every SRAM enable of the block (``A_MEN``, ``A_REN``, ``B_MEN`` and ``B_WEN``
+of the trace SRAMs and the FIFO SRAMs) comes from logic that the core reset
+clears as it asserts. While ``core_rst_n`` is low, no SRAM port is therefore
+enabled at a rising edge of its clock, and a reset never writes or reads a
+stored trace or the FIFO.
+
 Resets
 ~~~~~~
 
