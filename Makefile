@@ -26,7 +26,6 @@ bench-top:
 	signoff run signoff/fmc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-bench
 
 # Checks bound to the block's SRAM macros and clock gates, with their bad inputs
-# The block's sign-off runs them as its extra bench.
 bind-checks:
 	tests/bind_checks/run.sh
 
@@ -67,7 +66,7 @@ top-scan-sim: top-finish
 	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
-ci: bench bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
+ci: bench bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
 include flow/release.mk

@@ -39,8 +39,10 @@ Mutant    What it changes, and why the block's ports do not show it
 20        ``fmc_reset_sync.sv:12``: stage 2 of ``u_group1``'s core reset
           synchronizer has no reset, so that partition enters reset at the
           first ``core_clk`` edge after ``core_rst_n`` falls instead of at
-          once. The top's own synchronizer holds the top in reset from the
-          same fall, and the release is unchanged.
+          once, and its SRAMs can take one more access at that edge. The
+          top's own synchronizer holds the top in reset from the same fall,
+          every SRAM is written again before it is read after the reset,
+          and the release is unchanged.
 22        ``fmc_compressor.sv:107``: the compressor's clock gate is held
           open. The gate only saves power; every datapath flop has its own
           enable.
@@ -142,6 +144,26 @@ probe-release-fill-fault``) plants a high-water mark at the buffer depth in
 a copy of the RTL, and the probe then counts 104 gap words at released
 heads, so the monitor sees the event when it exists. The probe fails if
 the fault run counts none.
+
+Bound checks
+------------
+
+Survivors 20 and 22 change the design inside it. The specification now
+states both rules that they break: no SRAM port is enabled at a clock edge
+while ``core_rst_n`` is low (Clocks, resets and test), and the compressor's
+gated clock is stopped between halves (Compressor). ``make bind-checks``
+checks both on all 12 block bench runs, with monitors bound to the SRAM
+macros and the clock gate cells (``tests/bind_checks``), and ``make
+bind-checks-faults`` plants a late partition reset synchronizer, a gate held
+open and an SRAM enable tied high, each of which fails.
+
+Run once as an extra bench of the sign-off command, on the ``resets`` and
+``phases`` runs (run top-mut-3, commit f0cf529), these checks raised the
+block's mutant score to 27 of 30, with 5, 10 and 12 left. The command's
+bench must not reach inside ``dut``, and a bound monitor inside an SRAM
+macro or clock gate does, so the configuration does not keep them as a
+bench, and the score stays at 25 of 30. Commit f0cf529 was replaced before
+any sign-off run was recorded with it.
 
 What was not done
 -----------------

@@ -3,15 +3,6 @@ include = "signoff/fmc_top.limits.toml"
 design = "design.json"
 patience = 8
 
-# Extra bench: the block bench with checks bound to the SRAM macros and clock
-# gate cells, which keep their names in the flattened netlist that the mutant
-# runs build. The runs hold core resets during compression and an idle end.
-[[extra_bench]]
-top = "fmc_top_tb"
-files = ["tb/fmc_top_tb.sv", "tb/fmc_top_bind_checks.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=phases"]
-
 # Partition views: the routed partition's, or "abstract" for the placed one's
 [vars]
 views = "views"

@@ -16,7 +16,7 @@ sram_models=(
   "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-bench_files=(tb/fmc_top_tb.sv tb/fmc_top_bind_checks.sv)
+bench_files=(tb/fmc_top_tb.sv tests/bind_checks/fmc_bind_checks.sv)
 
 mode=rtl
 case ${1:-} in

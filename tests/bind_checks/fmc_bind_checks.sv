@@ -207,7 +207,7 @@ module fmc_bind_summary;
 endmodule
 
 // Attach to kit cells and macros only
-// The flat netlist keeps no other names, so nothing reaches into the design.
+// A flattened netlist keeps no other names, so the checks also run on one.
 bind RM_IHPSG13_2P_1024x32_c2_bm_bist fmc_sram_reset_check u_reset_check (
   .A_CLK (A_CLK),
   .A_MEN (A_MEN),

@@ -41,8 +41,10 @@ Missing for sign-off:
   (`runs/mutant_survivors.rst`): 5 turns predictor bubbles into residual
   writes at a block position that the next trace rewrites, 10 leaves a flag
   without reset that is written before it is read, 20 asserts one
-  partition's reset one edge late while the top's reset already holds every
-  consumer, and 22 holds the compressor clock gate open. Survivor 12 makes a
+  partition's reset one edge late, so that its SRAMs can take one more
+  access after `core_rst_n` falls, and 22 holds the compressor clock gate
+  open. The project's bound checks (`make bind-checks`) see 20 and 22, but
+  they reach inside the design, which the command's bench may not. Survivor 12 makes a
   gate reader take its head word one cycle early when `ctl_abandon` arrives.
   The deskew controller's guard hides this for an armed reader. For a
   released reader it shows only with a lost-word (gap) word or a kept
@@ -123,7 +125,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the bound SRAM and clock gate checks, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
 | `make cases` | regenerates the bench vectors from the reference model (`tests/cases/top/more_cases.py` adds the block's extra scenarios) |
 | `make group-views` | takes `fmc_group` to GDS and writes its LEF and one Liberty view per corner, with the shift mode's arcs |
 | `make top-finish` | takes `fmc_top` to GDS on the routed partition's views, through the ECO stage |
@@ -133,6 +135,7 @@ signed off.
 | `make xcheck xcheck-netlist` | the four-state reset simulation on the RTL and on the synthesized netlists |
 | `make top-scan-sim group-scan-sim` | shifts a pattern through every scan chain of the final netlists |
 | `make release-check release-check-gates` | release to accumulator write on every firing, at RTL and on the block's netlist |
+| `make bind-checks bind-checks-faults` | checks bound to the SRAM macros and clock gates on the 12 block bench runs: no SRAM port enabled at a clock edge while `core_rst_n` is low, and every compressor clock gate stopped at the idle end; the faults target plants three bad inputs (both in `make ci`) |
 | `make probe-release-fill` | a probe that reports the lane buffer fill at each release and any lost word that reaches a released gate reader, over 24 sets of lane clock phases; it judges nothing (`-fault` plants a raised high-water mark) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest and its check |
 | `make timing-summary gray-doc` | writes `doc/timing_summary.rst` and `doc/gray_buses.rst` from the finished runs |
