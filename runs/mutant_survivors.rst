@@ -51,8 +51,8 @@ Mutant    What it changes, and why the block's ports do not show it
 Survivor 108 of the control draw makes the predictor ``advance`` whenever
 ``run`` is high, also inside a trace without a sample. It changes the
 residuals only if ``sample_valid`` can be low inside a trace while ``run``
-is high. No stall pattern tried produced that, and whether the sample
-reader can starve inside a trace was not settled.
+is high. That never happened in the bench runs (port-trace probe below),
+and whether the sample reader can starve inside a trace was not settled.
 
 Survivor 12 at the block's ports
 --------------------------------
@@ -165,6 +165,39 @@ macro or clock gate does, so the configuration does not keep them as a
 bench, and the score stays at 25 of 30. Commit f0cf529 was replaced before
 any sign-off run was recorded with it.
 
+Port-trace probe
+----------------
+
+``tests/probes/port_trace.sh`` (``make probe-port-trace``) plants each
+survivor in a copy of the RTL, in every instance of its module (so it covers
+the one instance that the command mutates), builds the block bench with a
+monitor that prints every change of the block's outputs with its
+``core_clk`` cycle, and runs the 12 bench runs from a random register start
+(seed 1, or the run's own). It compares each trace with the design's. The
+design build also counts the cycles out of reset in which the mutated line
+of 5, 12 or 108 would have changed a value. A variant whose idle gate
+reader reads nothing must change the trace, or the probe fails.
+
+Run port-trace-1 is ``make probe-port-trace`` from a clean clone of commit
+03a19e9, on 2026-12-25:
+
+=======  ==============================  ====================================
+Mutant   Runs with a changed trace       Cycles in which the line took effect
+=======  ==============================  ====================================
+5        0 of 12                         20,651 bubble advances
+10       0 of 12                         not counted
+12       0 of 12                         13 (11 in the resets run)
+20       0 of 12                         not counted
+22       0 of 12                         not counted
+108      0 of 12                         0
+broken   12 of 12 (every run fails)      not counted
+=======  ==============================  ====================================
+
+Every output of the block stays the same in every cycle of every run for
+all six survivors, although 5 and 12 took effect in those runs. 108 never
+took effect, which is why no run can show it. The table's per-run verdicts
+are in ``runs/port_trace_summary.txt``.
+
 What was not done
 -----------------
 
@@ -172,6 +205,6 @@ What was not done
   a port-visible difference that a legal sequence can reach.
 * No formal proof of equivalence was run for any survivor; a proof of 22 on
   the whole block did not finish in an earlier round.
-* The readings of 5, 10, 12, 20 and 22 were not checked by simulating each
-  mutant against a port trace of the design outside the command; the
-  command's own runs are the only mutant simulations.
+* The port-trace probe covers only the 12 bench runs. It plants each
+  mutation in every instance of its module, not in the one instance that
+  the command draws.

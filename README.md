@@ -38,22 +38,30 @@ Missing for sign-off:
   which stands in `signoff/pending` with its survivors. Three rounds of new
   scenarios caught none of them. Read through to the block's ports, none of
   the five survivors of the full draw changes anything that the ports show
-  (`runs/mutant_survivors.rst`): 5 turns predictor bubbles into residual
-  writes at a block position that the next trace rewrites, 10 leaves a flag
-  without reset that is written before it is read, 20 asserts one
-  partition's reset one edge late, so that its SRAMs can take one more
-  access after `core_rst_n` falls, and 22 holds the compressor clock gate
-  open. The project's bound checks (`make bind-checks`) see 20 and 22, but
-  they reach inside the design, which the command's bench may not. Survivor 12 makes a
-  gate reader take its head word one cycle early when `ctl_abandon` arrives.
-  The deskew controller's guard hides this for an armed reader. For a
-  released reader it shows only with a lost-word (gap) word or a kept
-  marker. A released reader never got a gap word in the release-fill probe
-  (0 in 368 releases, `make probe-release-fill`). A kept marker is
-  discarded anyway, because the lane reset that caused the abandon also
-  abandons the next firing. These readings come from the RTL and are not
-  proved. Survivor 108 (control) shows only if the sample reader can starve
-  inside a trace, which no stall pattern produced.
+  (`runs/mutant_survivors.rst`). Planted in the RTL one at a time, in every
+  instance of its module, each of
+  them, and survivor 108 of the control draw, leaves every block output the
+  same in every cycle of all 12 bench runs (port-trace probe, `make
+  probe-port-trace`), although 5 and 12 took effect in those runs. From
+  reading the design:
+  - 5 turns predictor bubbles into residual writes at a block position that
+    the next trace rewrites.
+  - 10 leaves a flag without reset that is written before it is read.
+  - 20 asserts one partition's reset one edge late, so that its SRAMs can
+    take one more access after `core_rst_n` falls.
+  - 22 holds the compressor clock gate open.
+  - 12 makes a gate reader take its head word one cycle early when
+    `ctl_abandon` arrives. The deskew controller's guard hides this for an
+    armed reader. For a released reader it shows only with a lost-word (gap)
+    word, which never reached a released reader in the release-fill probe
+    (0 in 368 releases, `make probe-release-fill`), or with a kept marker,
+    which the next firing's abandon by the reset lane discards anyway.
+  - 108 shows only if the sample reader starves inside a trace, which no
+    bench run did.
+
+  These readings are not proved. The project's bound checks (`make
+  bind-checks`) see 20 and 22, but they reach inside the design, which the
+  command's bench may not.
 - Until the block signs off, the hand-off views (`make handoff`) are
   preliminary.
 
@@ -136,6 +144,7 @@ signed off.
 | `make top-scan-sim group-scan-sim` | shifts a pattern through every scan chain of the final netlists |
 | `make release-check release-check-gates` | release to accumulator write on every firing, at RTL and on the block's netlist |
 | `make bind-checks bind-checks-faults` | checks bound to the SRAM macros and clock gates on the 12 block bench runs: no SRAM port enabled at a clock edge while `core_rst_n` is low, and every compressor clock gate stopped at the idle end; the faults target plants three bad inputs (both in `make ci`) |
+| `make probe-port-trace` | a probe that plants each surviving block mutant in a copy of the RTL and compares the block's outputs with the design's, cycle by cycle, on all 12 bench runs |
 | `make probe-release-fill` | a probe that reports the lane buffer fill at each release and any lost word that reaches a released gate reader, over 24 sets of lane clock phases; it judges nothing (`-fault` plants a raised high-water mark) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest and its check |
 | `make timing-summary gray-doc` | writes `doc/timing_summary.rst` and `doc/gray_buses.rst` from the finished runs |
