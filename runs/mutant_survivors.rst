@@ -1,14 +1,14 @@
-Block mutant survivors: what each one changes, and the release-fill probe
-========================================================================
+Block mutant survivors: what each one changes, and the runs behind it
+=====================================================================
 
 The block's mutant check (``fmc_top:mutants``) stays at 25 of 30 drawn
 mutants caught (26 needed) and 19 of 20 in control, the figures of clean-1
 at commit fa66c8f. Three rounds of new scenarios caught none of the
 survivors. This record follows each survivor from the mutated line to the
-block's ports, by reading the design, and gives the one probe run that
-backs a step of that reading. It adds no scenario to the bench, and no
-formal proof was run: where a step below rests on reading the design, it
-says so.
+block's ports by reading the design, and gives the runs that back that
+reading: the release-fill probe, the port-trace probe and the bound checks.
+It adds no scenario to the bench, and no formal proof was run. Where a step
+below rests on reading the design, it says so.
 
 Survivors of the draw over all modules
 --------------------------------------

@@ -39,11 +39,10 @@ Missing for sign-off:
   scenarios caught none of them. Read through to the block's ports, none of
   the five survivors of the full draw changes anything that the ports show
   (`runs/mutant_survivors.rst`). Planted in the RTL one at a time, in every
-  instance of its module, each of
-  them, and survivor 108 of the control draw, leaves every block output the
-  same in every cycle of all 12 bench runs (port-trace probe, `make
-  probe-port-trace`), although 5 and 12 took effect in those runs. From
-  reading the design:
+  instance of its module, each of them and survivor 108 of the control
+  draw leave every block output the same in every cycle of all 12 bench
+  runs (port-trace probe, `make probe-port-trace`), although 5 and 12 took
+  effect in those runs. From reading the design:
   - 5 turns predictor bubbles into residual writes at a block position that
     the next trace rewrites.
   - 10 leaves a flag without reset that is written before it is read.
