@@ -40,3 +40,5 @@ release-3,fa66c8f,fmc_top,sign-off run with the release bars on signoff-t5's bui
 release-fill-1,b11a1f0,fmc_top,release-fill probe (make probe-release-fill and its fault run),,,,,,,,,,probe: 368 releases; fill at release at most 13; 0 gap words at a released head; fault run with high-water 16: 104
 top-mut-3,f0cf529,fmc_top,"signoff run --only lock,design,coverage,mutants with the bound checks as an extra bench (configuration withdrawn)",,,,,,,,,,"mutants 27 of 30 (survivors 5, 10 and 12); the bench may not reach inside dut, so the extra bench was removed"
 port-trace-1,03a19e9,fmc_top,port-trace probe (make probe-port-trace),,,,,,,,,,"survivors 5, 10, 12, 20, 22 and 108 planted in the RTL: block outputs unchanged in every cycle of all 12 runs; 5 took effect 20651 times, 12 13 times, 108 never; the broken variant changes all 12"
+clean-3,11ef79e,fmc_group,make signoff from a clean checkout (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 29 checks passed; layout byte-identical to clean-1's
+clean-3,11ef79e,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; every project step passes; layout byte-identical to clean-1's

@@ -23,6 +23,12 @@ described in `runs/release_1.rst`. The routed block of clean-1 is the block of
 the earlier run signoff-t5: its DEF, database and netlist are byte-identical,
 and its GDS differs only in the stream's date stamps.
 
+Run clean-3 repeated the same `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 11ef79e (2026-12-25, 4 hours 5 minutes, described
+in `runs/clean_3.rst`). It gave the same verdicts and figures, left
+`runs/signoff.csv` unchanged, and rebuilt byte-identical layouts. Commits
+after 11ef79e add probes, records and documents only.
+
 **The design is not signed off.** The partition `fmc_group` gives SIGNOFF
 PASS. The block `fmc_top` gives SIGNOFF OPEN: 29 checks pass, DRC, LVS,
 slack, electrical, constraints, gate-level simulation and IR drop among them,
