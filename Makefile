@@ -66,7 +66,7 @@ top-scan-sim: top-finish
 	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
-ci: bench bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
+ci: bench bench-eco1 bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
 include flow/release.mk
@@ -75,13 +75,16 @@ include flow/handoff.mk
 include flow/xcheck_netlist.mk
 include flow/reports.mk
 include flow/probes.mk
+include flow/eco1.mk
 
-# Whole sign-off of both levels, from a clean checkout (hours, outside CI)
+# Whole sign-off of both levels and of release 1.1's ECO, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
 # the end if any did. The partition's own steps run beside the top's flow,
 # which reads only the partition's views; the top's sign-off reads the
-# partition's report, and the flat checks read both levels' outputs.
-# SIGNOFF_ARGS adds options to both sign-off runs, such as --record.
+# partition's report, and the flat checks read both levels' outputs. The
+# ECO starts from release 1.0's routed block, and its own sign-off and
+# checks follow release 1.0's. ECO1_CHECK_STEPS comes from flow/eco1_checks.mk.
+# SIGNOFF_ARGS adds options to every sign-off run, such as --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_GROUP_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
@@ -92,7 +95,8 @@ SIGNOFF_GROUP_STEPS = \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
   "$(MAKE) xcheck"
 SIGNOFF_TOP_STEPS = \
-  "$(MAKE) top-finish"
+  "$(MAKE) top-finish" \
+  "$(MAKE) eco1"
 SIGNOFF_LATE_STEPS = \
   "$(MAKE) xcheck-netlist" \
   "signoff run signoff/fmc_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top" \
@@ -105,7 +109,9 @@ SIGNOFF_LATE_STEPS = \
   "$(MAKE) clock-tree" \
   "$(MAKE) flat-gray" \
   "$(MAKE) em-check" \
-  "$(MAKE) em-check-faults"
+  "$(MAKE) em-check-faults" \
+  "signoff run signoff/fmc_top_eco1.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top_eco1" \
+  $(ECO1_CHECK_STEPS)
 SIGNOFF_GROUP_LOG = build/signoff/group_steps.log
 
 # Run a list of steps; $$failed is set to 1 if any fails

@@ -130,11 +130,38 @@ Address  Name                Access  Contents
 0x09     ``DROP_COUNT``      RO      transmits dropped (overrun)
 0x0A     ``ABANDON_COUNT``   RO      firings abandoned
 0x0B     ``FRAME_COUNT``     RO      frames sent (trailer accepted)
+0x0C     ``FILTER``          RW      bit 0 ``keep_all``, staged; reset 0
+                                     (release 1.1; release 1.0 reads 0
+                                     here and ignores writes)
 =======  ==================  ======  ====================================
 
-The staged registers read back their staged value. A transmit uses the
-committed settings as they stand at its first fire. A ``GATE_BLOCKS`` value
-of 0 or above 32 is committed as 32.
+The staged registers (``GATE_START``, ``GATE_BLOCKS``, ``LMS_STEP`` and
+``FILTER``) read back their staged value. A ``SETTINGS_TAG`` write commits
+all four together with the tag. A transmit uses the committed settings as
+they stand at its first fire. A ``GATE_BLOCKS`` value of 0 or above 32 is
+committed as 32.
+
+``FILTER.keep_all`` set in the committed settings keeps every receive
+channel of a transmit (16 traces for every transmit index). Clear, the
+reciprocity filter keeps receive channel c of transmit t only when c >= t.
+
+Commit and first fire. The register port and the fire inputs are both
+registered at the pins. A ``SETTINGS_TAG`` write whose request is sampled at
+least one ``core_clk`` edge before the strobe of a first fire commits in
+time for that transmit, which then uses the new settings and carries the new
+tag. A write sampled at the same edge as that strobe, or later, commits after
+the transmit has taken its settings: the transmit uses the old settings and
+the old tag, and the new ones apply from the next first fire. The same rule
+holds for every committed setting.
+
+Settings of an open transmit. A transmit takes its settings, keep mask
+included, at its first fire only. Writes to a staged register, and commits,
+while it is open change nothing for its remaining firings. Its frames carry
+the tag of its first fire.
+
+Reset. A core reset clears the staged and the committed ``keep_all``, and
+the filter then works as in release 1.0. A transmit cut by the reset is lost
+as the specification (Resets) describes.
 
 =====  ==================  ==============================================
 Bit    ``STATUS`` field    Set when

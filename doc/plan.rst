@@ -334,6 +334,31 @@ Reciprocity filter
 Receive channel c of transmit t is kept only when c >= t, so 136 of the 256
 traces of a full matrix are kept. Group k gets keep bit j for channel 4k+j.
 
+Release 1.1 adds the keep-all setting (``FILTER.keep_all`` in the interface
+guide), for array calibration and reciprocity checks, which need the whole
+matrix. It is a committed setting like the gate settings: staged by its own
+register, committed with them by the ``SETTINGS_TAG`` write, and taken by a
+transmit at its first fire, together with the tag that the frame headers
+carry. A transmit whose first fire finds it set keeps all 16 receive
+channels, so a full matrix gives 256 traces. Every transmit then keeps as
+many traces as transmit 0 keeps without it, so the drain of one transmit,
+the frame FIFO's load and the frame port's traffic stay those of transmit 0.
+At reset the setting is clear and the filter works as in release 1.0.
+
+=======================================  ==================================
+Event                                    Keep mask used
+=======================================  ==================================
+commit sampled one edge or more before   the new setting
+the first fire's strobe
+commit sampled at the same edge as the   the old setting; the new one
+first fire's strobe, or later            applies from the next first fire
+commit while a transmit is open          the open transmit keeps its mask
+                                         for all its firings; the next first
+                                         fire takes the new one
+core reset                               staged and committed setting clear;
+                                         the filter works as in release 1.0
+=======================================  ==================================
+
 Deskew controller
 ~~~~~~~~~~~~~~~~~
 

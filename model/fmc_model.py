@@ -117,11 +117,14 @@ def gate_samples(scan_words, start, blocks, channel):
     return [lane_samples(scan_words[start + s])[channel] for s in range(length)]
 
 
-def keep_mask(transmit, group):
-    """Reciprocity keep mask: channel 4k+j is kept when 4k+j >= transmit."""
+def keep_mask(transmit, group, keep_all=False):
+    """Reciprocity keep mask: channel 4k+j is kept when 4k+j >= transmit.
+
+    With keep_all (the committed FILTER.keep_all) every channel is kept.
+    """
     mask = 0
     for j in range(LANE_CHANNELS):
-        if group * LANE_CHANNELS + j >= transmit:
+        if keep_all or group * LANE_CHANNELS + j >= transmit:
             mask |= 1 << j
     return mask
 
