@@ -76,6 +76,7 @@ include flow/xcheck_netlist.mk
 include flow/reports.mk
 include flow/probes.mk
 include flow/eco1.mk
+include flow/eco1_checks.mk
 
 # Whole sign-off of both levels and of release 1.1's ECO, from a clean checkout (hours, outside CI)
 # Every step runs even when an earlier one fails, and the target fails at
@@ -111,7 +112,8 @@ SIGNOFF_LATE_STEPS = \
   "$(MAKE) em-check" \
   "$(MAKE) em-check-faults" \
   "signoff run signoff/fmc_top_eco1.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top_eco1" \
-  $(ECO1_CHECK_STEPS)
+  $(ECO1_CHECK_STEPS) \
+  "$(MAKE) eco1-compare"
 SIGNOFF_GROUP_LOG = build/signoff/group_steps.log
 
 # Run a list of steps; $$failed is set to 1 if any fails

@@ -252,3 +252,62 @@ Open
        SRAM clock pin within 4.028 ns of the block pin, with 0.533 ns of skew
        across the block (slow corner, 1.711 ns and 0.234 ns fast).
      - ``make clock-tree`` on the sign-off outputs of both levels
+
+Release 1.1: the keep-all setting
+---------------------------------
+
+The keep-all change was reviewed from the changed specification and
+interface guide, by a reader who had no part in it. No fault gives wrong or
+lost data. The commit rule against a first fire, open and dropped transmits,
+early close, reset, the busy register port, the header's tag and channel
+fields, the half swap at full scale and the FIFO regions were worked through
+without a fault: a keep-all transmit loads the groups, the FIFO and the link
+exactly as transmit 0 does, which release 1.0 already allows back to back.
+A full matrix of keep-all transmits loads the link 1.9 times as much as a
+filtered one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - ``ID`` reads 0x464D4301 in both releases. A driver that writes
+       ``FILTER`` = 1 to find out whether the block has it, and then starts
+       the block with the start sequence of the integration notes, which
+       never writes ``FILTER``, commits the staged 1 with its first
+       ``SETTINGS_TAG`` write: transmit 9 then sends 16 traces instead of 7.
+     - Minor
+     - The integration notes make ``FILTER`` part of the start sequence and
+       tell a probe to write it back before the next commit. A release
+       number of its own in ``ID`` is not made, because it changes a second
+       register of the released block; it stays open.
+     - The ``registers`` run reads ``FILTER`` back and commits it
+   * - K2
+     - The register table listed only gate start, blocks and step as
+       committed by ``SETTINGS_TAG``, so a reader of the table alone found
+       no commit for ``FILTER``.
+     - Minor
+     - Row 0x05 names all four staged settings.
+     - Document only
+   * - K3
+     - The reciprocity filter section opened with "channel c of transmit t
+       is kept only when c >= t", which is false for a transmit that took
+       ``keep_all``.
+     - Minor
+     - The rule is stated for ``keep_all`` clear.
+     - ``fmc_top_tb txchange`` (full matrix)
+   * - K4
+     - The integration notes gave 1,661 flops for the top's chain 12, which
+       has 1,663 in release 1.1, so a test program shifts it two bits short.
+     - Minor
+     - The notes give the chain lengths of each release.
+     - ``make eco1-scan-sim``
+
+The drain figure of a keep-all workload (``drain_cycles_keep_all``) repeats
+the transmit 0 case by construction. It shows that the new masks reach
+groups 0 to 2, and adds no budget coverage beyond ``drain_cycles``.

@@ -365,3 +365,50 @@ shifts all 14 chains of the routed block. ``make group-scan-sim-faults``
 swaps the scan inputs of two flops in a copy of the netlist, and then ties
 one flop's scan enable low in another copy, and requires the simulation to
 fail on each.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the keep-all setting as a functional ECO on release 1.0's
+routed block. Release 1.0's RTL and scripts are unchanged, so ``make
+top-finish`` still builds its database. The RTL, bench and vector generator
+changes are ``eco/eco1.patch``, which ``make eco1-src`` applies to a copy of
+the sources in ``build/eco1/src`` before it builds that copy's vectors.
+``make eco1`` builds release 1.0 and then runs these stages on
+``build/fmc_top/final.odb``, each with its own stamp in
+``build/fmc_top_eco1/stamps``.
+
+=================  ========================  =========================  ==========================================
+Target             Script                    Result                     Contents
+=================  ========================  =========================  ==========================================
+``eco1-synth``     the block's synthesis     ``results/1_synth.v``      the patched top, synthesized as release
+                                                                        1.0's was
+``eco1-patch``     ``scripts/eco_patch.py``  ``objects/eco1_patch.tcl``  the gates in front of the changed
+                                                                        registers that the routed logic lacks
+``eco1-edit``      ``eco1_edit.tcl``         ``edit/5_2_route.odb``     new gates and scan flops, rewired
+                                                                        registers, removal of the logic left
+                                                                        without a load, placement, incremental
+                                                                        route of the touched nets
+``eco1-repair``    ``eco1_repair.tcl``       ``eco/5_2_route.odb``      repair rounds on the extracted wires, then
+                                                                        endpoint reports of each mode and corner
+``eco1-finish``    ``finish.tcl``,           ``final.odb``, ``.gds``    fill, netlist, DEF, GDS and the scan chain
+                   ``eco1_chains.tcl``                                  report
+=================  ========================  =========================  ==========================================
+
+The patch generator simulates both netlists on the same random patterns,
+with register outputs, input ports and macro outputs as free inputs. A gate
+of the resynthesized logic is taken from the routed block when a routed net
+has the same signature and depends on the same free inputs; only the other
+gates are added. The registers whose next state the patch changes are named
+in ``flow/fmc_top_eco1.mk``, and the sign-off equivalence check proves the
+result against the resynthesized netlist.
+
+The edit places each new cell at the middle of its drivers and loads, locks
+every other cell while it legalizes, and keeps them locked through antenna
+repair, so no cell of release 1.0 moves. Each new scan flop takes the clock
+leaf, reset and scan enable of the nearest register whose leaf has room under
+the fanout limit of 8, and follows that register in its chain. Only the nets
+whose pins changed are routed again. The repair rounds use the procedures of
+the block's ECO stage, keep every buffer of the start, and extract the wires
+in a session of their own, because extraction in the routing session leaves
+non-orthogonal segments behind that stop the next detailed route (DRT-1010).

@@ -39,6 +39,9 @@ timing summary    fmc_top, fmc_group  slack for each mode and corner, clock
 The fast corner takes the standard cells at 1.32 V and -40 C and the SRAMs at
 1.32 V and -55 C, the nearest view that the PDK provides for them.
 
+The block of release 1.1 has views of its own beside these. The partition's
+views serve both releases (see Release 1.1).
+
 Pins
 ----
 
@@ -201,8 +204,9 @@ later. Send one request at a time, because one that arrives while another is
 outstanding is ignored. The register map is in the interface guide (Register
 port).
 
-To start the block, write ``GATE_START``, ``GATE_BLOCKS`` and ``LMS_STEP``,
-write ``SETTINGS_TAG`` to commit them, and then set ``CONTROL.enable``. You can
+To start the block, write ``GATE_START``, ``GATE_BLOCKS``, ``LMS_STEP`` and,
+from release 1.1, ``FILTER``, write ``SETTINGS_TAG`` to commit them, and then
+set ``CONTROL.enable``. You can
 change the settings the same way at any time. A transmit uses the settings
 committed at its first fire, and its headers carry their tag.
 
@@ -271,6 +275,79 @@ value (treat it as unknown) of these flops in every partition:
 Shift itself is safe, because with ``scan_en`` high every flop stores its
 chain input and never its functional input.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the keep-all register setting. It was made as an ECO on the
+routed block of release 1.0, so the outline, the pins, the placement of the
+partitions and the clock tree are those of release 1.0, and only logic of the
+top level around the register file and the transmit sequencer changed. The
+partition ``fmc_group`` is unchanged and keeps its views and sign-off run of
+release 1.0.
+
+=======  ==========  ======  ==========================================
+Address  Name        Access  Contents
+=======  ==========  ======  ==========================================
+0x0C     ``FILTER``  RW      bit 0 ``keep_all``, staged; reset 0
+=======  ==========  ======  ==========================================
+
+``FILTER`` is a staged register like ``GATE_START``, ``GATE_BLOCKS`` and
+``LMS_STEP``, and the ``SETTINGS_TAG`` write commits all four together. A
+transmit whose first fire finds ``keep_all`` committed keeps all 16 receive
+channels, so a full matrix gives 256 traces instead of 136. With
+``keep_all`` clear, and after a core reset, the reciprocity filter works as in
+release 1.0. The interface guide (Register port) gives the rule for a commit
+that arrives close to a first fire.
+
+With ``keep_all`` set, every transmit keeps as many traces as transmit 0
+keeps without it. The drain of one transmit is therefore no longer than in
+release 1.0, and the pulse period and frame link figures above still hold.
+The host bridge receives about 1.9 times as much data for a full matrix.
+Release 1.0 reads ``FILTER`` as 0 and ignores writes to it, and both
+releases read the same ``ID``, so software can tell them apart by writing
+``keep_all`` and reading it back. Write ``FILTER`` with the value you want
+before the next ``SETTINGS_TAG`` write, because that write commits whatever
+the probe left staged.
+
+``make handoff`` writes the views of release 1.1's block in a folder of their
+own, ``fmc_top_eco1``, beside those of the partition and of release 1.0's
+block. The files keep the module's name ``fmc_top``, so they replace the
+block's views of release 1.0 one for one. The hand-off check requires the
+abstract to be identical to that of release 1.0, so your floorplan and the
+SoC routing around the block need no change. The GDS, the netlists, the
+Liberty views, the parasitics and the constraints are new, and you must take
+them together. The manifest names the patch with its sha256, and the sign-off
+run that every view comes from.
+
+The ECO kept the clock tree and added two flops to ``core_clk``. On the layout
+of release 1.1 (sign-off run fmc_top_eco1) the flat clock trees are:
+
+==================  ======  ======  =============  =========  ==============
+Tree                Corner  Sinks   Insertion      Skew       Release 1.0
+==================  ======  ======  =============  =========  ==============
+``core_clk``        slow    13,852  4.113 ns       0.667 ns   4.115 ns,
+                                                              0.668 ns
+``core_clk``        fast    13,852  1.760 ns       0.307 ns   1.761 ns,
+                                                              0.302 ns
+``lane_clk<k>``     slow    877     1.207 to       0.436 ns   the same
+                                    1.210 ns
+``lane_clk<k>``     fast    877     0.513 to       0.173 ns   the same
+                                    0.514 ns
+==================  ======  ======  =============  =========  ==============
+
+The limits are those above (5.1 ns and 0.7 ns for ``core_clk``, 2.7 ns and
+0.5 ns for each lane clock). The mean arrival of ``core_clk`` at the block's
+port registers, from which the core port budgets count, is 3.880 ns at the
+slow corner, 2.404 ns at the typical corner and 1.583 ns at the fast corner,
+against 3.893 ns, 2.412 ns and 1.587 ns in release 1.0. Clock the registers at
+the other end of the fire, register and frame paths at these arrivals when you
+take the views of release 1.1. The timing summary (Clock insertion and skew)
+gives every figure with the run that it comes from.
+
+The two new flops are on the top's chain ``scan_in[12]`` to
+``scan_out[12]``, which is 1,663 flops long in release 1.1. The other chains
+keep the lengths above.
+
 What the SoC must guarantee
 ---------------------------
 
@@ -309,6 +386,11 @@ Open items and known limitations
   score alone. The partition signs off and passes its release run. Read
   through to the block's ports, the surviving mutants change nothing at
   them; that reading is not proved.
+* Release 1.1 is not signed off either. The block's sign-off run of the
+  release (fmc_top_eco1) passes every design check but the same mutant score,
+  25 of 30 drawn mutants, with the survivors of release 1.0, none of which the
+  ECO touches. The run also fails the record check, because the project's
+  record of figures has no row for fmc_top_eco1.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

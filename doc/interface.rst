@@ -122,8 +122,9 @@ Address  Name                Access  Contents
 0x03     ``GATE_BLOCKS``     RW      bits 5:0, staged; reset 32
 0x04     ``LMS_STEP``        RW      bits 7:0, staged; reset 16
 0x05     ``SETTINGS_TAG``    RW      bits 7:0; a write commits the staged
-                                     gate start, blocks and step together
-                                     with the tag; reset 0
+                                     gate start, blocks, step and (release
+                                     1.1) ``FILTER`` together with the tag;
+                                     reset 0
 0x06     ``DESKEW_TIMEOUT``  RW      bits 7:0, cycles; reset 16
 0x07     ``STATUS``          W1C     sticky bits, see below
 0x08     ``TX_COUNT``        RO      transmits started

@@ -331,8 +331,9 @@ next first fire that reaches the groups, with the firings it has summed.
 Reciprocity filter
 ~~~~~~~~~~~~~~~~~~
 
-Receive channel c of transmit t is kept only when c >= t, so 136 of the 256
-traces of a full matrix are kept. Group k gets keep bit j for channel 4k+j.
+While the keep-all setting below is clear, receive channel c of transmit t
+is kept only when c >= t, so 136 of the 256 traces of a full matrix are kept.
+Group k gets keep bit j for channel 4k+j.
 
 Release 1.1 adds the keep-all setting (``FILTER.keep_all`` in the interface
 guide), for array calibration and reciprocity checks, which need the whole
@@ -508,6 +509,12 @@ gate word of a transmit at the lane pins to its last output word, for a full
 1,024-sample gate with every channel kept (transmit 0). The swap follows the
 last gate word by a few cycles, so this count is slightly above the
 specified one. The limit is the 5,000-cycle pulse period.
+
+With ``FILTER.keep_all`` set, every transmit keeps 16 traces, as transmit 0
+does without it, so the drain, the frame FIFO's load and the frame port's
+traffic of any transmit are those of transmit 0. The bench measures
+``FIGURE drain_cycles_keep_all N`` in the same way, on transmits 9 and 15
+with the setting on, and holds it to the same limit.
 
 At the highest code rate the output link, not the compressors, sets the
 drain. Full-scale uncorrelated samples code at about 16.6 bits a sample, so

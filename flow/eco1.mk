@@ -1,6 +1,6 @@
 # Release 1.1: the keep-all ECO on release 1.0's routed block
 
-.PHONY: eco1-src eco1-synth eco1 bench-eco1
+.PHONY: eco1-src eco1-synth eco1 bench-eco1 eco1-picture eco1-compare
 
 ECO1_PATCH = eco/eco1.patch
 ECO1_SRC = build/eco1/src
@@ -41,3 +41,16 @@ eco1: eco1-synth top-finish
 # Its mutants run with the whole sign-off of the ECO configuration.
 bench-eco1: eco1-src
 	signoff run signoff/fmc_top_eco1.toml --only lock,design,bench,coverage --out build/ci/eco1-bench
+
+# Draw the ECO'd block into runs/
+eco1-picture: eco1
+	@$(MAKE) --no-print-directory -f flow/fmc_top_eco1.mk eco1-picture
+
+# Before-and-after tables of the ECO into runs/
+# Release 1.0's side reads its sign-off and check outputs, release 1.1's the
+# outputs of make eco1-checks.
+eco1-compare:
+	python3 scripts/eco_compare.py --before build/signoff/fmc_top --after build/signoff/fmc_top_eco1 \
+	  --before-trees build/reports/flat/flat_clock_tree.txt --after-trees $(ECO1_CHECK_OUT)/flat/flat_clock_tree.txt \
+	  --before-em build/reports/em/fmc_top/em_check.rpt --after-em $(ECO1_CHECK_OUT)/em/fmc_top/em_check.rpt \
+	  --title "Release 1.1 ECO: before and after" --out runs/eco1_before_after.rst

@@ -49,3 +49,10 @@ eco1-finish: eco1-repair
 	  rm -f $(FINAL_DIR)/final.gds && \
 	  RESULTS_DIR=$(ECO_DIR) $(TOP_OPENROAD) -log $(LOG_DIR)/eco1_finish.log $(FLOW_SCRIPTS)/finish.tcl && \
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/eco1_chains.log $(FLOW_SCRIPTS)/eco1_chains.tcl)
+
+# Draw the ECO'd block
+.PHONY: eco1-picture
+eco1-picture: eco1-finish
+	PICTURE_DB=$(FINAL_DIR)/final.odb PICTURE_FILE=$(REPORTS_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+	convert $(REPORTS_DIR)/final.png -resize 600x -colors 64 PNG8:$(PROJECT_ROOT)/runs/fmc_top_eco1_routed.png

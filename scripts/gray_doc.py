@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 # Gray pointer bus report for the hand-off
 import argparse
+import json
 import os
 import pathlib
 import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent / "handoff"))
 from doc_tables import Failure, Sources, escape, fail, finish, git_commit, heading, literal, number, read_lines, table
+from eco import eco_record
 
 CORNERS = ("slow", "fast")
 PARTITIONS = ("u_group0", "u_group1", "u_group2", "u_group3")
@@ -25,6 +28,15 @@ def check_limits(path, line, spread_limit, delay_limit):
     values = [float(value) for value in re.findall(r"(\d+(?:\.\d+)?) ns", line)]
     if values != [spread_limit, delay_limit]:
         fail(f"{path}: limits {values} ns in '{line}', not spread {spread_limit} ns and delay {delay_limit} ns")
+
+
+# Layouts that the run names, which must be those of the sign-off runs given
+def check_layouts(path, named, layouts):
+    for role, expected in layouts.items():
+        if role not in named:
+            fail(f"{path}: no '{role}:' line naming the layout it read")
+        if pathlib.Path(named[role]).resolve() != pathlib.Path(expected).resolve():
+            fail(f"{path}: the {role} layout is {named[role]}, not {expected} of the run given")
 
 
 def read_summary(path, spread_limit, delay_limit):
@@ -96,6 +108,11 @@ def read_corner(path, corner, spread_limit, delay_limit):
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off Gray pointer bus report")
     parser.add_argument("--flat", default="build/reports/flat")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top-signoff", help="the block's sign-off folder (default: SIGNOFF/fmc_top)")
+    parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
+    parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
+    parser.add_argument("--release", default="1.1", help="release of the ECO'd block")
     parser.add_argument("--spread-limit", type=float, default=2.0)
     parser.add_argument("--delay-limit", type=float, default=8.0)
     parser.add_argument("--out", default="doc/gray_buses.rst")
@@ -103,6 +120,9 @@ def main():
     os.chdir(pathlib.Path(__file__).resolve().parent.parent)
     flat = pathlib.Path(options.flat)
     spread_limit, delay_limit = options.spread_limit, options.delay_limit
+    top_signoff = pathlib.Path(options.top_signoff or pathlib.Path(options.signoff) / "fmc_top")
+    layouts = {"top": top_signoff / "layout" / "final.v",
+               "partition": pathlib.Path(options.signoff) / "fmc_group" / "layout" / "final.v"}
 
     try:
         sources = Sources()
@@ -110,6 +130,7 @@ def main():
         summary_path = flat / "flat_gray.txt"
         sources.add(RUN, summary_path, identifies=True)
         summary, run_problems, verdict, named = read_summary(summary_path, spread_limit, delay_limit)
+        check_layouts(summary_path, named, layouts)
         progress(f"read {summary_path}, verdict {verdict}, {len(summary)} rows")
         bus_rows = []
         bit_rows = []
@@ -150,6 +171,20 @@ def main():
                 progress(f"{corner} session of the run ended {session}")
         if len(summary) != len(CORNERS) * len(PARTITIONS) * len(BUSES):
             fail(f"{summary_path}: {len(summary)} rows, not {len(CORNERS) * len(PARTITIONS) * len(BUSES)}")
+        # Tie the block's run to the patch
+        if options.eco:
+            report_path = top_signoff / "report.json"
+            sources.add(f"signoff top {pathlib.Path(options.eco).stem}", report_path, identifies=True)
+            try:
+                inputs = json.loads(report_path.read_text())["inputs"]
+            except (json.JSONDecodeError, KeyError) as error:
+                fail(f"{report_path}: no inputs section ({error})")
+            sources.add(f"patch {pathlib.Path(options.eco).stem}", options.eco, identifies=True)
+            tie = eco_record(pathlib.Path(options.eco), pathlib.Path(options.eco_sources), inputs)
+            if tie["problems"]:
+                fail(f"{report_path}: {tie['problems'][0]}")
+            progress(f"{options.eco}: sha256 {sources.identified[-1][2][:16]}, {len(tie['read'])} of its files "
+                     f"read by the run")
     except Failure as error:
         print(f"gray-doc: FAIL {error}")
         return 1
@@ -157,6 +192,15 @@ def main():
     newer = [file for file in named.values()
              if pathlib.Path(file).is_file() and pathlib.Path(file).stat().st_mtime > summary_path.stat().st_mtime]
     run, path, digest, stamp = sources.identified[0]
+    if options.eco:
+        release = (f"This is release {options.release} of ``fmc_top``, the ECO'd block: release 1.0's routed block "
+                   f"with ``{options.eco}`` (sha256 {sources.identified[-1][2][:16]}) applied, signed off by the run "
+                   f"in ``{top_signoff}``, with the partition's own run in ``{options.signoff}/fmc_group``. The "
+                   f"flat run's reports are in ``{flat}``. ")
+        measure, rewrite = "make eco1-flat-gray", "``make gray-doc-eco1``"
+    else:
+        release = ""
+        measure, rewrite = "make flat-gray", "``make gray-doc``"
     notes = [f"The run's verdict was {verdict}."]
     if run_problems:
         notes = [notes[0] + " It listed these failures, which are not failures of a bus:", ""]
@@ -172,8 +216,8 @@ def main():
         f"its first synchronizer stage within {delay_limit:.1f} ns of its source clock edge, and when the bits "
         f"arrive within {spread_limit:.1f} ns of each other, so that the synchronizer never samples a code that "
         "skipped a step. These are the eight buses of ``fmc_top`` on the final flat layout, measured by "
-        "``scripts/flat_gray.tcl`` (``make flat-gray``) at the slow and the fast corner in functional mode. "
-        f"The file was written by ``scripts/gray_doc.py`` at commit ``{commit}``, and ``make gray-doc`` writes "
+        f"``scripts/flat_gray.tcl`` (``{measure}``) at the slow and the fast corner in functional mode. {release}"
+        f"The file was written by ``scripts/gray_doc.py`` at commit ``{commit}``, and {rewrite} writes "
         "it again.\n",
         heading("Buses", "-"),
         "Each bit's delay runs from the clock pin of its source flop to the D pin of its first synchronizer "
@@ -187,8 +231,10 @@ def main():
         table(["Corner", "Partition", "Bus"] + [f"Bit {bit}" for bit in range(BITS)] + ["Run"], bit_rows),
         heading("Run", "-"),
         f"The run is identified by its summary file. The corner files beside it are checked to be no newer. The "
-        f"document was written at commit ``{commit}``, where -dirty means that tracked files differed from it.\n",
-        table(["Run", "Identified by", "sha256", "File time"], [[run, literal(path), digest, stamp]]),
+        f"document was written at commit ``{commit}``, where -dirty means that tracked files differed from it."
+        + (" The other rows are the block's sign-off run and the ECO's patch." if options.eco else "") + "\n",
+        table(["Run", "Identified by", "sha256", "File time"],
+              [[run, literal(path), digest, stamp] for run, path, digest, stamp in sources.identified]),
     ])
     try:
         finish("gray-doc", options.out, text)

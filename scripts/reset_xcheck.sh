@@ -10,6 +10,7 @@ time_limit=${XCHECK_SECONDS:-300}
 bench=tests/xcheck/reset_xcheck_tb.sv
 group_netlist=${XCHECK_GROUP_NETLIST:-build/fmc_group/results/1_synth.v}
 top_netlist=${XCHECK_TOP_NETLIST:-build/fmc_top/results/1_synth.v}
+top_design=${XCHECK_TOP_DESIGN:-design.json}
 cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_models=(
@@ -69,7 +70,7 @@ mkdir -p "$out"
 level_files() {
   local level=$1
   shift
-  local design=design.json
+  local design=$top_design
   if [ "$level" = fmc_group ]; then
     design=designs/fmc_group.json
   fi

@@ -3,8 +3,11 @@
 set -u
 work=$(realpath -m "${1:?fault folder}")
 signoff=${REPORTS_SIGNOFF:-build/signoff}
+top_signoff=${REPORTS_TOP_SIGNOFF:-$signoff/fmc_top}
 flat=${REPORTS_FLAT:-build/reports/flat}
 em=${REPORTS_EM:-build/reports/em}
+top_em=${REPORTS_TOP_EM:-$em/fmc_top/em_check.rpt}
+eco=${REPORTS_ECO:-}
 counts=${REPORTS_COUNTS:-build/reports/handoff/exceptions}
 libraries=${REPORTS_LIBS:?slow libraries of fmc_group}
 cd "$(dirname "$0")/.."
@@ -46,13 +49,17 @@ edit() {
 }
 
 # Copy the inputs with their times
+# The layouts are linked, because the reports name the layouts they read.
 copy_inputs() {
   local to=$1
+  local -A runs=([fmc_group]=$signoff/fmc_group [fmc_top]=$top_signoff)
+  local -A reports=([fmc_group]=$em/fmc_group/em_check.rpt [fmc_top]=$top_em)
   for level in fmc_group fmc_top; do
     mkdir -p "$to/signoff/$level" "$to/em/$level"
-    (cd "$signoff/$level" && cp -p --parents report.json ir/*.log timing/*/*/sta.tsv timing/*/*/audit.tsv \
+    (cd "${runs[$level]}" && cp -p --parents report.json ir/*.log timing/*/*/sta.tsv timing/*/*/audit.tsv \
       "$to/signoff/$level/") || return 1
-    cp -p "$em/$level/em_check.rpt" "$to/em/$level/" || return 1
+    ln -s "$(realpath "${runs[$level]}/layout")" "$to/signoff/$level/layout" || return 1
+    cp -p "${reports[$level]}" "$to/em/$level/" || return 1
   done
   mkdir -p "$to/flat" "$to/sdc" "$to/counts"
   cp -p "$flat"/*.txt "$to/flat/" && cp -p sdc/*.sdc "$to/sdc/" && cp -p "$counts"/*.tsv "$to/counts/" \
@@ -63,7 +70,13 @@ summary() {
   local tree=$1
   shift
   python3 scripts/timing_summary.py --signoff "$tree/signoff" --flat "$tree/flat" --em "$tree/em" \
-    --counts "$counts" --out "$tree/timing_summary.rst" "$@"
+    --counts "$counts" --out "$tree/timing_summary.rst" ${eco:+--eco "$eco"} "$@"
+}
+
+# The Gray-bus trees hold the flat reports alone
+gray() {
+  python3 scripts/gray_doc.py --flat "$tree/flat" --signoff "$signoff" --top-signoff "$top_signoff" \
+    --out "$tree/gray_buses.rst" ${eco:+--eco "$eco"} "$@"
 }
 
 # A fresh copy of the inputs for each fault, in $tree
@@ -121,33 +134,58 @@ expect summary_no_reason "has no comment block" summary "$tree" --sdc "$tree/sdc
 
 fault_tree old_count
 touch -d '2000-01-01' "$tree/counts/fmc_top.shift.tsv"
-expect summary_old_count "count again" python3 scripts/timing_summary.py --counts "$tree/counts" \
-  --signoff "$tree/signoff" --flat "$tree/flat" --em "$tree/em" --out "$tree/timing_summary.rst"
+expect summary_old_count "count again" summary "$tree" --counts "$tree/counts"
+
+fault_tree other_flat_layout
+edit "$tree/flat/flat_timing.txt" sed 's#^top: .*#top: build/signoff/fmc_top_old/layout/final.v#'
+expect summary_other_flat_layout "the top layout is build/signoff/fmc_top_old" summary "$tree"
+
+fault_tree other_em_layout
+edit "$tree/em/fmc_top/em_check.rpt" sed 's#^\(em: fmc_top: read \)\S*#\1build/signoff/fmc_top_old/layout/final.odb#'
+expect summary_other_em_layout "the check read build/signoff/fmc_top_old" summary "$tree"
+
+fault_tree missing_patch
+expect summary_missing_patch "missing input: .*no_such.patch" summary "$tree" --eco "$tree/no_such.patch"
+
+# Name a patch that the block's run was not built with
+if [ -n "$eco" ]; then
+  fault_tree other_patch
+  awk '!done && /^\+[^+]/ { $0 = $0 " // changed"; done = 1 } { print }' "$eco" > "$tree/other.patch"
+  expect summary_other_patch "cannot be taken out of the patched sources" summary "$tree" --eco "$tree/other.patch"
+
+  fault_tree no_patch
+  expect summary_no_patch "so give its patch with --eco" summary "$tree" --eco ""
+fi
 
 echo "== Gray buses"
 fault_tree gray flat
-expect gray_clean "" python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_clean "" gray
 
 rm "$tree/flat/flat_gray_fast.txt"
-expect gray_missing_corner "missing input: .*flat_gray_fast.txt" \
-  python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_missing_corner "missing input: .*flat_gray_fast.txt" gray
 
 fault_tree gray_cut flat
 edit "$tree/flat/flat_gray_slow.txt" head -n 20
-expect gray_cut_corner "no session line" python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_cut_corner "no session line" gray
 
 fault_tree gray_unparsed flat
 edit "$tree/flat/flat_gray_fast.txt" sed '5a bit u_group1 write 3 0.2'
-expect gray_unparsed "unparsed line" python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_unparsed "unparsed line" gray
 
 fault_tree gray_moved_bit flat
 edit "$tree/flat/flat_gray_slow.txt" sed '0,/^bit u_group2 read 3 /s/^\(bit u_group2 read 3 \)[0-9.]*/\19.500/'
-expect gray_moved_bit "disagrees with its bit lines" \
-  python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_moved_bit "disagrees with its bit lines" gray
 
 fault_tree gray_limits flat
 edit "$tree/flat/flat_gray.txt" sed '1s/spread 2.0 ns/spread 4.0 ns/'
-expect gray_other_limits "limits \\[4.0, 8.0\\] ns" python3 scripts/gray_doc.py --flat "$tree/flat" --out "$tree/gray_buses.rst"
+expect gray_other_limits "limits \\[4.0, 8.0\\] ns" gray
+
+fault_tree gray_layout flat
+edit "$tree/flat/flat_gray.txt" sed 's#^top: .*#top: build/signoff/fmc_top_old/layout/final.v#'
+expect gray_other_layout "the top layout is build/signoff/fmc_top_old" gray
+
+fault_tree gray_patch flat
+expect gray_missing_patch "missing input: .*no_such.patch" gray --eco "$tree/no_such.patch"
 
 echo "== exception counts"
 mkdir -p "$work/counts"

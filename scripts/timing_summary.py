@@ -10,8 +10,10 @@ import sys
 import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent / "handoff"))
 from doc_tables import (Failure, Sources, escape, fail, finish, git_commit, heading, literal,
                         number, read_lines, table)
+from eco import eco_record
 
 LEVELS = ("fmc_group", "fmc_top")
 MODES = ("func", "shift")
@@ -32,9 +34,23 @@ def ns(value, places=3):
     return f"{value:.{places}f}"
 
 
+def same_file(first, second):
+    return pathlib.Path(first).resolve() == pathlib.Path(second).resolve()
+
+
+# Layouts that a flat report names, which must be those of the runs given
+def check_layouts(path, named, runs):
+    for role, level in (("top", "fmc_top"), ("partition", "fmc_group")):
+        expected = runs[level] / "layout" / "final.v"
+        if role not in named:
+            fail(f"{path}: no '{role}:' line naming the layout it read")
+        if not same_file(named[role], expected):
+            fail(f"{path}: the {role} layout is {named[role]}, not {expected} of the run given")
+
+
 # Sign-off report of one level
-def read_report(sources, signoff, level):
-    path = signoff / level / "report.json"
+def read_report(sources, runs, level):
+    path = runs[level] / "report.json"
     sources.add(RUN_NAMES[level], path, identifies=True)
     try:
         report = json.loads(path.read_text())
@@ -61,8 +77,8 @@ def check_items(report, level, check):
     return {item["name"]: item for item in section["items"]}
 
 
-def corner_folders(signoff, level, mode):
-    folder = signoff / level / "timing" / mode
+def corner_folders(runs, level, mode):
+    folder = runs[level] / "timing" / mode
     if not folder.is_dir():
         fail(f"missing input: {folder}")
     corners = {}
@@ -114,12 +130,12 @@ def read_slacks(path):
     return result
 
 
-def slack_section(sources, signoff, reports):
+def slack_section(sources, runs, reports):
     rows = []
     for level in LEVELS:
-        report_time = (signoff / level / "report.json").stat().st_mtime
+        report_time = (runs[level] / "report.json").stat().st_mtime
         for mode in MODES:
-            for folder in corner_folders(signoff, level, mode):
+            for folder in corner_folders(runs, level, mode):
                 corner = folder.name
                 sta = folder / "sta.tsv"
                 sources.add(RUN_NAMES[level], sta)
@@ -190,10 +206,11 @@ def newer_inputs(path, named):
             if pathlib.Path(file).is_file() and pathlib.Path(file).stat().st_mtime > path.stat().st_mtime]
 
 
-def flat_timing_section(sources, flat):
+def flat_timing_section(sources, flat, runs):
     path = flat / "flat_timing.txt"
     sources.add("flat timing", path, identifies=True)
     rows, problems, verdict, named = flat_table(path, 12, "flat timing summary")
+    check_layouts(path, named, runs)
     found = {}
     for fields in rows:
         corner, mode = fields[0], fields[1]
@@ -224,10 +241,11 @@ def flat_timing_section(sources, flat):
     return text, flat_notes("flat timing", verdict, problems, newer_inputs(path, named))
 
 
-def flat_clock_section(sources, flat):
+def flat_clock_section(sources, flat, runs):
     path = flat / "flat_clock_tree.txt"
     sources.add("flat clock trees", path, identifies=True)
     rows, problems, verdict, named = flat_table(path, 9, "flat clock tree summary")
+    check_layouts(path, named, runs)
     trees = {}
     for corner in FLAT_ROLES:
         session = flat / f"flat_clock_tree_{corner}.txt"
@@ -360,7 +378,7 @@ def sdc_reason(lines, index):
     return block[0], " ".join(block[1:])
 
 
-def run_counts(sources, signoff, level, mode, report, sdc_path):
+def run_counts(sources, runs, level, mode, report, sdc_path):
     # The run's own counts hold only for the constraints that it read
     key = f"sdc/{level}.{mode}.sdc"
     recorded = report["inputs"].get(key)
@@ -368,7 +386,7 @@ def run_counts(sources, signoff, level, mode, report, sdc_path):
         fail(f"report.json of {level}: input {key} not listed")
     if recorded != hashlib.sha256(sdc_path.read_bytes()).hexdigest():
         return None
-    audit = corner_folders(signoff, level, mode)[0] / "audit.tsv"
+    audit = corner_folders(runs, level, mode)[0] / "audit.tsv"
     sources.add(RUN_NAMES[level], audit)
     counts = {}
     ended = False
@@ -389,7 +407,7 @@ def run_counts(sources, signoff, level, mode, report, sdc_path):
     return counts
 
 
-def recounts(sources, counts_folder, level, mode, sdc_path):
+def recounts(sources, counts_folder, level, mode, sdc_path, layout):
     path = counts_folder / f"{level}.{mode}.tsv"
     lines = read_lines(path, "exception recount")
     sources.add(f"recount {level} {mode}", path, identifies=True)
@@ -402,6 +420,8 @@ def recounts(sources, counts_folder, level, mode, sdc_path):
         if line.startswith("#") or fields[0] in ("level", "mode", "sdc", "libraries"):
             continue
         if fields[0] == "odb" and len(fields) == 2:
+            if not same_file(fields[1], layout):
+                fail(f"{where}: the recount read {fields[1]}, not {layout} of the run given")
             inputs = [sdc_path, pathlib.Path(fields[1])]
             for file in inputs:
                 if not file.is_file() or file.stat().st_mtime > path.stat().st_mtime:
@@ -426,7 +446,7 @@ def recounts(sources, counts_folder, level, mode, sdc_path):
     return counts
 
 
-def exception_section(sources, signoff, reports, sdc_folder, counts_folder):
+def exception_section(sources, runs, reports, sdc_folder, counts_folder):
     rows = []
     differ = []
     changed = []
@@ -436,12 +456,12 @@ def exception_section(sources, signoff, reports, sdc_folder, counts_folder):
             sdc_path = sdc_folder / f"{level}.{mode}.sdc"
             sources.add("constraints", sdc_path)
             exceptions = sdc_exceptions(sdc_path)
-            run = run_counts(sources, signoff, level, mode, reports[level], sdc_path)
+            run = run_counts(sources, runs, level, mode, reports[level], sdc_path)
             if run is None:
                 changed.append(f"{level} {mode}")
             else:
                 audited += sum(run.values())
-            recount = recounts(sources, counts_folder, level, mode, sdc_path)
+            recount = recounts(sources, counts_folder, level, mode, sdc_path, runs[level] / "layout" / "final.odb")
             seen = set()
             for site, command, text, label, reason in exceptions:
                 if site not in recount:
@@ -474,14 +494,14 @@ def exception_section(sources, signoff, reports, sdc_folder, counts_folder):
 
 
 # Static IR drop and electromigration per rail
-def ir_section(sources, signoff, reports):
+def ir_section(sources, runs, reports):
     rows = []
     item_pattern = re.compile(r"^([\d.e-]+) % \(at most ([\d.]+)\), ([\d.e-]+) mV at (\S+) \(([^)]*)\)$")
     for level in LEVELS:
         items = check_items(reports[level], level, "ir")
-        logs = sorted((signoff / level / "ir").glob("*.log"))
+        logs = sorted((runs[level] / "ir").glob("*.log"))
         if not logs:
-            fail(f"missing input: {signoff / level / 'ir'}/*.log")
+            fail(f"missing input: {runs[level] / 'ir'}/*.log")
         for log in logs:
             rail = log.stem
             sources.add(RUN_NAMES[level], log)
@@ -506,16 +526,17 @@ def ir_section(sources, signoff, reports):
                          match.group(2), ns(values["Average IR drop"] * 1000, 2), literal(match.group(4)),
                          match.group(5), item["status"].upper(), RUN_NAMES[level]])
         if not {"VDD", "VSS"} <= {row[1] for row in rows if row[0] == level}:
-            fail(f"{signoff / level / 'ir'}: VDD and VSS are not both there")
+            fail(f"{runs[level] / 'ir'}: VDD and VSS are not both there")
     progress(f"IR drop: {len(rows)} rails")
     return table(["Level", "Rail", "Supply (V)", "Worst (mV)", "Worst (%)", "Limit (%)", "Mean (mV)",
                   "At", "x, y (um)", "Result", "Run"], rows)
 
 
-def em_section(sources, em_folder):
+def em_section(sources, em_reports, runs):
     rows = []
     for level in LEVELS:
-        path = em_folder / level / "em_check.rpt"
+        path = em_reports[level]
+        layout = runs[level] / "layout" / "final.odb"
         run = f"em {level}"
         sources.add(run, path, identifies=True)
         lines = read_lines(path, "electromigration report")
@@ -525,6 +546,7 @@ def em_section(sources, em_folder):
                                    r"(.*?\)), ([\d.e+-]+) uA (?:on|in) .*limit ([\d.e+-]+) uA")
         rails = {}
         verdict = None
+        read = None
         for line_number, line in enumerate(lines[1:], 2):
             layer = layer_pattern.match(line)
             if layer:
@@ -536,11 +558,14 @@ def em_section(sources, em_folder):
             elif re.match(rf"^EM CHECK (PASS|FAIL) \({level}\)", line):
                 verdict = line.split()[2]
             elif re.match(rf"^em: {level}( \w+)?: ", line):
-                continue
+                match = re.match(rf"^em: {level}: read (\S+) in ", line)
+                read = match.group(1) if match else read
             else:
                 fail(f"{path}:{line_number}: unparsed line '{line}'")
         if verdict is None:
             fail(f"{path}: no EM CHECK verdict line, the report is cut short")
+        if read is None or not same_file(read, layout):
+            fail(f"{path}: the check read {read}, not {layout} of the run given")
         if not {"VDD", "VSS"} <= set(rails):
             fail(f"{path}: VDD and VSS layer lines are not both there")
         for rail, worst in sorted(rails.items()):
@@ -590,8 +615,13 @@ def runs_table(sources):
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off timing summary")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top-signoff", help="the block's sign-off folder (default: SIGNOFF/fmc_top)")
     parser.add_argument("--flat", default="build/reports/flat")
     parser.add_argument("--em", default="build/reports/em")
+    parser.add_argument("--top-em", help="the block's EM report (default: EM/fmc_top/em_check.rpt)")
+    parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
+    parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
+    parser.add_argument("--release", default="1.1", help="release of the ECO'd block")
     parser.add_argument("--counts", default="build/reports/handoff/exceptions")
     parser.add_argument("--sdc", default="sdc")
     parser.add_argument("--partition", nargs="+",
@@ -600,47 +630,72 @@ def main():
     options = parser.parse_args()
     os.chdir(pathlib.Path(__file__).resolve().parent.parent)
     signoff, flat, em_folder = pathlib.Path(options.signoff), pathlib.Path(options.flat), pathlib.Path(options.em)
+    runs = {"fmc_group": signoff / "fmc_group", "fmc_top": pathlib.Path(options.top_signoff or signoff / "fmc_top")}
+    em_reports = {"fmc_group": em_folder / "fmc_group" / "em_check.rpt",
+                  "fmc_top": pathlib.Path(options.top_em or em_folder / "fmc_top" / "em_check.rpt")}
+    if options.eco:
+        RUN_NAMES["fmc_top"] = f"signoff top {pathlib.Path(options.eco).stem}"
 
     try:
         sources = Sources()
         commit = git_commit()
-        reports = {level: read_report(sources, signoff, level) for level in LEVELS}
-        slack = slack_section(sources, signoff, reports)
-        flat_timing, flat_timing_notes = flat_timing_section(sources, flat)
-        flat_clocks, flat_clock_notes = flat_clock_section(sources, flat)
+        reports = {level: read_report(sources, runs, level) for level in LEVELS}
+        if not options.eco and reports["fmc_top"].get("name", "fmc_top") != "fmc_top":
+            fail(f"{runs['fmc_top']}/report.json is a run of {reports['fmc_top']['name']}, so give its patch with --eco")
+        slack = slack_section(sources, runs, reports)
+        flat_timing, flat_timing_notes = flat_timing_section(sources, flat, runs)
+        flat_clocks, flat_clock_notes = flat_clock_section(sources, flat, runs)
         clocks, clock_figures = signoff_clock_section(reports)
         budgets = budget_section(sources, options.partition)
-        exceptions, differ, changed = exception_section(sources, signoff, reports, pathlib.Path(options.sdc),
+        exceptions, differ, changed = exception_section(sources, runs, reports, pathlib.Path(options.sdc),
                                                         pathlib.Path(options.counts))
-        ir = ir_section(sources, signoff, reports)
-        em = em_section(sources, em_folder)
+        ir = ir_section(sources, runs, reports)
+        em = em_section(sources, em_reports, runs)
         power, power_notes = power_section(reports)
+        if options.eco:
+            sources.add(f"patch {pathlib.Path(options.eco).stem}", options.eco, identifies=True)
+            patch_digest = sources.identified[-1][2]
+            tie = eco_record(pathlib.Path(options.eco), pathlib.Path(options.eco_sources), reports["fmc_top"]["inputs"])
+            if tie["problems"]:
+                fail(f"{runs['fmc_top']}/report.json: {tie['problems'][0]}")
+            progress(f"{options.eco}: sha256 {patch_digest[:16]}, {len(tie['read'])} of its files read by the run")
     except Failure as error:
         print(f"timing-summary: FAIL {error}")
         return 1
 
-    inputs = (f"{signoff}/LEVEL (report.json, timing/MODE/CORNER/sta.tsv and audit.tsv, ir/RAIL.log), "
-              f"{flat}/flat_timing*.txt and flat_clock_tree*.txt, {em_folder}/LEVEL/em_check.rpt, "
-              f"{options.counts}/LEVEL.MODE.tsv, {options.sdc}/LEVEL.MODE.sdc and {' and '.join(options.partition)}")
+    inputs = (f"{runs['fmc_group']} and {runs['fmc_top']} (report.json, timing/MODE/CORNER/sta.tsv and audit.tsv, "
+              f"ir/RAIL.log), {flat}/flat_timing*.txt and flat_clock_tree*.txt, {em_reports['fmc_group']} and "
+              f"{em_reports['fmc_top']}, {options.counts}/LEVEL.MODE.tsv, {options.sdc}/LEVEL.MODE.sdc and "
+              f"{' and '.join(options.partition)}")
     # The block's run names the partition run that it read
+    top_run = reports["fmc_top"].get("name", "fmc_top")
     group_digest = next(digest for run, _, digest, _ in sources.identified if run == RUN_NAMES["fmc_group"])
-    read_by_top = reports["fmc_top"]["inputs"].get(f"{signoff}/fmc_group/report.json")
+    read_by_top = reports["fmc_top"]["inputs"].get(f"{runs['fmc_group']}/report.json")
     if read_by_top is None:
-        pairing = "The fmc_top run does not name the fmc_group run that it read. "
+        pairing = f"The {top_run} run does not name the fmc_group run that it read. "
     elif read_by_top != group_digest:
-        pairing = (f"Note that the fmc_top run read an earlier fmc_group run (its report.json had sha256 "
+        pairing = (f"Note that the {top_run} run read an earlier fmc_group run (its report.json had sha256 "
                    f"{read_by_top[:16]}), not the one given here. ")
     else:
-        pairing = "The fmc_top run read the fmc_group run given here. "
-    verdicts = " and ".join(f"{reports[level]['verdict']} for {level}" for level in LEVELS)
+        pairing = f"The {top_run} run read the fmc_group run given here. "
+    verdicts = " and ".join(f"{reports[level]['verdict']} for {reports[level].get('name', level)}" for level in LEVELS)
+    if options.eco:
+        scope = (f"This summary covers release {options.release} of the block ``fmc_top`` and its partition "
+                 f"``fmc_group``, for you to take the two levels as hardened views. Release {options.release}'s "
+                 f"block is the ECO'd one, release 1.0's routed block with ``{options.eco}`` (sha256 "
+                 f"{patch_digest[:16]}) applied, signed off by the run in ``{runs['fmc_top']}`` and checked flat "
+                 f"from ``{flat}``. The partition is unchanged and keeps its own run in ``{runs['fmc_group']}``. ")
+        rewrite = "``make timing-summary-eco1``"
+    else:
+        scope = ("This summary covers the partition ``fmc_group`` and the block ``fmc_top`` as they were last "
+                 "signed off, for you to take the two levels as hardened views. ")
+        rewrite = "``make timing-summary``"
     parts = [
         f".. Generated by scripts/timing_summary.py from {inputs}\n",
         heading("Timing summary of the hardened views", "="),
-        "This summary covers the partition ``fmc_group`` and the block ``fmc_top`` as they were last signed "
-        "off, for you to take the two levels as hardened views. Every table names the run that each figure "
-        f"comes from, and the runs are identified at the end. The sign-off verdicts were {verdicts}. {pairing}The file "
-        f"was written by ``scripts/timing_summary.py`` at commit ``{commit}``, and ``make timing-summary`` "
-        "writes it again.\n",
+        f"{scope}Every table names the run that each figure comes from, and the runs are identified at the end. "
+        f"The sign-off verdicts were {verdicts}. {pairing}The file was written by ``scripts/timing_summary.py`` "
+        f"at commit ``{commit}``, and {rewrite} writes it again.\n",
         heading("Slack at sign-off", "-"),
         "Each level was timed on its own routed layout with its own extracted parasitics. WNS is the figure "
         "in the level's report. TNS adds up the worst negative slack of every endpoint in the run's endpoint "
@@ -695,7 +750,7 @@ def main():
         heading("Runs", "-"),
         "Each run is identified by the file below. The other files of a run, such as ``sta.tsv``, are checked "
         f"to be no newer than it. The summary was written at commit ``{commit}``, where -dirty means that "
-        "tracked files differed from it.\n",
+        "tracked files differed from it." + (" The last row is the ECO's patch." if options.eco else "") + "\n",
         runs_table(sources)]
     try:
         finish("timing-summary", options.out, "\n".join(parts))

@@ -27,7 +27,7 @@ reason = "the two keep-all registers are new sinks of the core_clk tree, and the
 # The ECO's own targets, derived in runs/eco1.rst
 [[goal]]
 figure = "cells_added"
-max = 61
+max = 60
 
 [[goal]]
 figure = "cells_removed"
@@ -36,3 +36,7 @@ max = 45
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 248

@@ -10,7 +10,13 @@ import sys
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 
-LEVELS = ("fmc_group", "fmc_top")
+# Folder and module of every level
+# Release 1.1's block keeps the module name, and its sign-off configuration
+# and patch are its own.
+LEVELS = {"fmc_group": "fmc_group", "fmc_top": "fmc_top", "fmc_top_eco1": "fmc_top"}
+CONFIGS = {"fmc_group": "fmc_group", "fmc_top": "fmc_top", "fmc_top_eco1": "fmc_top_eco1"}
+ECO = {"fmc_top_eco1": {"patch": "eco/eco1.patch", "release": "fmc_top",
+                        "registers": ("u_regfile.staged_keep_all", "u_regfile.keep_all")}}
 PARTITION = "fmc_group"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
@@ -54,11 +60,17 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def expected_views(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.phys.v"]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
-    names += [f"{level}.{mode}.sdc" for mode in MODES]
-    names += [f"{level}_{corner}.spef" for corner in CORNERS.values()]
+# Name of a level's item: the file's stem, after the folder where the two differ
+def label(level, stem=None):
+    stem = stem or LEVELS[level]
+    return stem if LEVELS[level] == level else f"{level}/{stem}"
+
+
+def expected_views(design):
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.phys.v"]
+    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [f"{design}.{mode}.sdc" for mode in MODES]
+    names += [f"{design}_{corner}.spef" for corner in CORNERS.values()]
     return names
 
 
@@ -67,17 +79,23 @@ def check_files(folder):
     manifest = folder / "MANIFEST.txt"
     if not manifest.is_file() or not manifest.stat().st_size:
         verdict("manifest", [f"{manifest} missing or empty"], "")
-        return
+        return {}
     listed = {}
-    header = {"commit": 0, "run": 0}
+    commits = 0
+    runs = {}
     for line in manifest.read_text().splitlines():
         words = line.split()
-        if words and words[0] in header:
-            header[words[0]] += 1
+        commits += words[:1] == ["commit"]
+        if words[:1] == ["run"]:
+            view = re.search(r" views (\S+)/$", line)
+            digest = re.search(r" report.json sha256 ([0-9a-f]{64}) ", line)
+            if view and digest:
+                runs[view.group(1)] = (words[1], digest.group(1))
         match = re.match(r"([0-9a-f]{64}) (\d+) (\S+) ", line)
         if match:
             listed[match.group(3)] = (match.group(1), int(match.group(2)))
-    problems = [f"no '{key}' line" for key, count in header.items() if not count]
+    problems = [] if commits else ["no 'commit' line"]
+    problems += [f"no 'run' line for {level}/" for level in LEVELS if level not in runs]
     for name, (digest, size) in listed.items():
         path = folder / name
         if not path.is_file():
@@ -86,9 +104,9 @@ def check_files(folder):
             problems.append(f"{name} does not match its sha256 in the manifest")
     verdict("manifest", problems, f"{len(listed)} files match their sha256")
 
-    for level in LEVELS:
+    for level, design in LEVELS.items():
         problems = []
-        for name in expected_views(level):
+        for name in expected_views(design):
             path = folder / level / name
             if not path.is_file():
                 problems.append(f"{level}/{name} missing")
@@ -98,15 +116,73 @@ def check_files(folder):
                 problems.append(f"{level}/{name} not in the manifest")
         if (folder / level).is_dir():
             for path in sorted((folder / level).iterdir()):
-                if path.name not in expected_views(level):
+                if path.name not in expected_views(design):
                     problems.append(f"{level}/{path.name} is no expected view")
-        verdict(f"views {level}", problems, f"{len(expected_views(level))} views present and not empty")
+        verdict(f"views {level}", problems, f"{len(expected_views(design))} views present and not empty")
+    return runs
+
+
+# Patch and run of an ECO'd level
+# The views must come from a run of their own that read the patched
+# sources, and the patch must still be the one in the tree.
+def check_eco(folder, runs):
+    manifest = folder / "MANIFEST.txt"
+    lines = manifest.read_text().splitlines() if manifest.is_file() else []
+    for level, eco in ECO.items():
+        problems = []
+        pattern = (rf"^eco {level}/ patch (\S+) sha256 ([0-9a-f]{{64}}) files (\d+) read (\d+) "
+                   r"problems (\d+) run (\S+)$")
+        found = [match for line in lines if (match := re.match(pattern, line))]
+        if len(found) != 1:
+            verdict(f"eco {level}", [f"{len(found)} 'eco {level}/' lines in the manifest, 1 expected"], "")
+            continue
+        patch, digest, files, read, count, run = found[0].groups()
+        if patch != eco["patch"]:
+            problems.append(f"built with {patch}, not {eco['patch']}")
+        if not pathlib.Path(patch).is_file():
+            problems.append(f"{patch} is not in the tree")
+        elif sha256(patch) != digest:
+            problems.append(f"{patch} changed since the views were built (sha256 {sha256(patch)[:16]}, "
+                            f"manifest {digest[:16]})")
+        if int(read) == 0:
+            problems.append(f"the run read none of the {files} files that {patch} changes")
+        noted = [line.split(": ", 1)[1] for line in lines if line.startswith(f"note {level}: eco problem:")]
+        if int(count) and not noted:
+            problems.append(f"the eco line counts {count} problems and the manifest lists none")
+        problems += noted
+        if runs.get(level, ("",))[0] != run:
+            problems.append(f"the eco line names run {run}, the run line {runs.get(level, ('none',))[0]}")
+        release = eco["release"]
+        if level in runs and release in runs and runs[level][1] == runs[release][1]:
+            problems.append(f"{level}/ and {release}/ come from the same sign-off run {run}")
+        verdict(f"eco {level}", problems, f"{patch} sha256 {digest[:16]}, run {run} read {read} of its {files} files")
+
+        # Compare the abstract and the ports with the release before
+        problems = []
+        design = LEVELS[level]
+        texts = {}
+        for name in (level, release):
+            path = folder / name / f"{design}.lef"
+            texts[name] = path.read_text().splitlines()[1:] if path.is_file() else None
+        if None in texts.values():
+            problems.append("an abstract is missing, not compared")
+        elif texts[level] != texts[release]:
+            first = next((index for index, pair in enumerate(zip(texts[level], texts[release])) if pair[0] != pair[1]),
+                         min(len(texts[level]), len(texts[release])))
+            problems.append(f"{level}/{design}.lef differs from {release}/{design}.lef at line {first + 2}")
+        netlist = folder / level / f"{design}.v"
+        text = netlist.read_text() if netlist.is_file() else ""
+        for register in eco["registers"]:
+            if not re.search(rf"\\{re.escape(register)}\b", text):
+                problems.append(f"{level}/{design}.v has no register {register}")
+        verdict(f"eco {level} against {release}", problems,
+                f"same abstract as {release}/, registers {', '.join(eco['registers'])} present")
 
 
 # Port budgets of the sign-off configuration
-def signoff_entries(level, key):
+def signoff_entries(config, key):
     entries = []
-    files = [pathlib.Path(f"signoff/{level}.toml")]
+    files = [pathlib.Path(f"signoff/{config}.toml")]
     while files:
         path = files.pop(0)
         with open(path, "rb") as handle:
@@ -128,7 +204,8 @@ def sdc_commands(text):
 def check_sdc_text(level, mode, path):
     text = path.read_text()
     commands = sdc_commands(text)
-    item = f"sdc {level}.{mode}"
+    item = f"sdc {label(level)}.{mode}"
+    config = CONFIGS[level]
 
     # Look for anything that needs the build machine
     problems = []
@@ -170,17 +247,17 @@ def check_sdc_text(level, mode, path):
             record["referenced"].add(referenced)
 
     # Hold them to the sign-off budgets
-    entries = signoff_entries(level, "port")
+    entries = signoff_entries(config, "port")
     used = set()
     for (port, direction), record in sorted(delays.items()):
         key = f"{direction}_ns"
         budgets = [index for index, entry in enumerate(entries) if key in entry and applies(entry, port, mode)]
         if not budgets:
-            problems.append(f"{port} has an {direction} delay but signoff/{level}.toml gives it no {key}")
+            problems.append(f"{port} has an {direction} delay but signoff/{config}.toml gives it no {key}")
             continue
         values = {tuple(entries[index][key]) for index in budgets}
         if len(values) > 1:
-            problems.append(f"{port}: the {key} budgets of signoff/{level}.toml disagree: {sorted(values)}")
+            problems.append(f"{port}: the {key} budgets of signoff/{config}.toml disagree: {sorted(values)}")
             continue
         used.update(budgets)
         low, high = values.pop()
@@ -197,7 +274,7 @@ def check_sdc_text(level, mode, path):
             if key in entry and mode in entry.get("modes", [mode]) and index not in used:
                 if not any(applies(entry, port, mode) and direction == key[:-3] for port, direction in delays):
                     problems.append(f"budget {entry['name']} {key} {entry[key]} is carried by no delay")
-    verdict(f"{item} budgets", problems, f"{len(delays)} port delays match signoff/{level}.toml")
+    verdict(f"{item} budgets", problems, f"{len(delays)} port delays match signoff/{config}.toml")
 
     # Hold the clocks to their periods
     problems = []
@@ -206,7 +283,7 @@ def check_sdc_text(level, mode, path):
         match = re.match(r"create_clock -name (\S+) -period (\S+)", command)
         if match:
             clocks[match.group(1)] = float(match.group(2))
-    for entry in signoff_entries(level, "clock"):
+    for entry in signoff_entries(config, "clock"):
         if mode not in entry.get("modes", [mode]) or "period_ns" not in entry:
             continue
         named = [name for name in clocks if fnmatch.fnmatchcase(name, entry["name"])]
@@ -222,9 +299,10 @@ def check_sdc_text(level, mode, path):
 
 # Read every SDC in a fresh session on the netlist
 def read_session(folder, level, mode, scratch):
+    design = LEVELS[level]
     log = scratch / f"{level}.{mode}.log"
-    environment = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_OUT=str(folder), HANDOFF_WORK=str(scratch),
-                       HANDOFF_SDC=str(folder / level / f"{level}.{mode}.sdc"))
+    environment = dict(os.environ, HANDOFF_LEVEL=design, HANDOFF_FOLDER=level, HANDOFF_OUT=str(folder),
+                       HANDOFF_WORK=str(scratch), HANDOFF_SDC=str(folder / level / f"{design}.{mode}.sdc"))
     command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/handoff/read_sdc.tcl"]
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=900)
@@ -259,11 +337,11 @@ def read_session(folder, level, mode, scratch):
 def check_sdc_reads(folder):
     scratch = folder / "work" / "check"
     scratch.mkdir(parents=True, exist_ok=True)
-    jobs = [(level, mode) for level in LEVELS for mode in MODES
-            if (folder / level / f"{level}.{mode}.sdc").is_file() and (folder / level / f"{level}.v").is_file()]
+    jobs = [(level, mode) for level, design in LEVELS.items() for mode in MODES
+            if (folder / level / f"{design}.{mode}.sdc").is_file() and (folder / level / f"{design}.v").is_file()]
     with ThreadPoolExecutor(max_workers=4) as pool:
         for level, mode, problems, clocks in pool.map(lambda job: read_session(folder, *job, scratch), jobs):
-            verdict(f"sdc {level}.{mode} read on {level}.v", problems, clocks)
+            verdict(f"sdc {label(level)}.{mode} read on {LEVELS[level]}.v", problems, clocks)
     missing = len(LEVELS) * len(MODES) - len(jobs)
     if missing:
         verdict("sdc reads", [f"{missing} SDC files or netlists missing, not read"], "")
@@ -283,11 +361,12 @@ def liberty_pins(text):
 
 
 def check_liberty(folder, level):
+    design = LEVELS[level]
     tables = {}
     pins = None
     for corner, name in CORNERS.items():
-        path = folder / level / f"{level}_{corner}.lib"
-        item = f"liberty {level}_{corner}"
+        path = folder / level / f"{design}_{corner}.lib"
+        item = f"liberty {label(level, design + '_' + corner)}"
         if not path.is_file():
             verdict(item, ["missing"], "")
             continue
@@ -306,11 +385,11 @@ def check_liberty(folder, level):
                 elif abs(value - found[key]) > 1e-6:
                     problems.append(f"{key} {found[key]} is not the {corner} corner's {value}")
         library = re.search(r"^library\s*\(\s*\"?([^\")]+)", text, re.M)
-        if not library or library.group(1) != f"{level}_{corner}":
-            problems.append(f"library name {library.group(1) if library else None} is not {level}_{corner}")
+        if not library or library.group(1) != f"{design}_{corner}":
+            problems.append(f"library name {library.group(1) if library else None} is not {design}_{corner}")
         cell = re.search(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', text, re.M)
-        if not cell or cell.group(1) != level:
-            problems.append(f"cell {cell.group(1) if cell else None} is not {level}")
+        if not cell or cell.group(1) != design:
+            problems.append(f"cell {cell.group(1) if cell else None} is not {design}")
         corner_pins = liberty_pins(text)
         if pins is not None and corner_pins != pins:
             problems.append("pins differ from the other corners")
@@ -328,14 +407,14 @@ def check_liberty(folder, level):
                 problems.append(f"{first} and {second} views have the same timing tables")
     else:
         problems.append("not every corner has a view")
-    verdict(f"liberty {level} corners differ", problems, "every corner has its own timing")
+    verdict(f"liberty {label(level)} corners differ", problems, "every corner has its own timing")
     return pins
 
 
 # Abstract
-def routing_range(level):
+def routing_range(design):
     settings = {}
-    config = pathlib.Path(f"flow/{level}/config.mk")
+    config = pathlib.Path(f"flow/{design}/config.mk")
     for line in config.read_text().splitlines():
         match = re.match(r"export (MIN|MAX)_ROUTING_LAYER\s*\??=\s*(\S+)", line)
         if match:
@@ -344,8 +423,9 @@ def routing_range(level):
 
 
 def check_lef(folder, level):
-    path = folder / level / f"{level}.lef"
-    item = f"lef {level}"
+    design = LEVELS[level]
+    path = folder / level / f"{design}.lef"
+    item = f"lef {label(level)}"
     if not path.is_file():
         verdict(item, ["missing"], "")
         return None
@@ -353,15 +433,15 @@ def check_lef(folder, level):
     problems = []
     macro = re.search(r"^MACRO (\S+)", text, re.M)
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M)
-    if not macro or macro.group(1) != level:
-        problems.append(f"macro {macro.group(1) if macro else None} is not {level}")
+    if not macro or macro.group(1) != design:
+        problems.append(f"macro {macro.group(1) if macro else None} is not {design}")
     if not size:
         verdict(item, problems + ["no SIZE"], "")
         return None
     width, height = float(size.group(1)), float(size.group(2))
-    low, high = routing_range(level)
+    low, high = routing_range(design)
     if low not in LAYERS or high not in LAYERS:
-        verdict(item, problems + [f"routing layers {low} to {high} not found in flow/{level}/config.mk"], "")
+        verdict(item, problems + [f"routing layers {low} to {high} not found in flow/{design}/config.mk"], "")
         return None
     allowed = LAYERS[LAYERS.index(low):LAYERS.index(high) + 1]
 
@@ -403,8 +483,8 @@ def check_lef(folder, level):
 
 
 # Netlists
-def netlist_ports(text, level):
-    module = re.search(rf"^module {level}\b(.*?)^endmodule", text, re.M | re.S)
+def netlist_ports(text, design):
+    module = re.search(rf"^module {design}\b(.*?)^endmodule", text, re.M | re.S)
     if not module:
         return None, None
     ports = set()
@@ -419,37 +499,38 @@ def netlist_ports(text, level):
 
 
 def check_netlists(folder, level):
+    design = LEVELS[level]
     found = {}
-    for name in (f"{level}.v", f"{level}.phys.v"):
+    for name in (f"{design}.v", f"{design}.phys.v"):
         path = folder / level / name
         item = f"netlist {level}/{name}"
         if not path.is_file():
             verdict(item, ["missing"], "")
             continue
-        ports, body = netlist_ports(path.read_text(), level)
+        ports, body = netlist_ports(path.read_text(), design)
         if ports is None:
-            verdict(item, [f"no module {level}"], "")
+            verdict(item, [f"no module {design}"], "")
             continue
         physical = PHYSICAL_ONLY.findall(body)
         instances = len(re.findall(r"^\s*\w+\s+\S+\s*\(", body, re.M))
         problems = []
-        if name == f"{level}.v" and physical:
+        if name == f"{design}.v" and physical:
             problems.append(f"{len(physical)} physical-only cells, e.g. {physical[0]}")
-        if name == f"{level}.phys.v" and not physical:
+        if name == f"{design}.phys.v" and not physical:
             problems.append("no physical-only cells")
         verdict(item, problems, f"{instances} instances, {len(physical)} physical-only, {len(ports)} ports")
         found[name] = ports
-    logical = found.get(f"{level}.v")
-    if logical is not None and f"{level}.phys.v" in found:
-        extra = found[f"{level}.phys.v"] - logical
-        verdict(f"netlist {level} ports", [] if extra <= {"VDD", "VSS"} and logical <= found[f"{level}.phys.v"]
+    logical = found.get(f"{design}.v")
+    if logical is not None and f"{design}.phys.v" in found:
+        extra = found[f"{design}.phys.v"] - logical
+        verdict(f"netlist {label(level)} ports", [] if extra <= {"VDD", "VSS"} and logical <= found[f"{design}.phys.v"]
                 else [f"ports differ: {sorted(extra ^ {'VDD', 'VSS'})[:5]}"], "both netlists have the same ports")
     return logical
 
 
 def check_pins(level, netlist, lef, liberty):
     if None in (netlist, lef, liberty):
-        verdict(f"pins {level}", ["a view is missing, pins not compared"], "")
+        verdict(f"pins {label(level)}", ["a view is missing, pins not compared"], "")
         return
     problems = []
 
@@ -460,13 +541,14 @@ def check_pins(level, netlist, lef, liberty):
             problems.append(f"{pin} of the netlist is not in the {name}")
         for pin in sorted(pins - netlist)[:5]:
             problems.append(f"{pin} of the {name} is not in the netlist")
-    verdict(f"pins {level}", problems, f"netlist, LEF and Liberty agree on {len(netlist)} pins")
+    verdict(f"pins {label(level)}", problems, f"netlist, LEF and Liberty agree on {len(netlist)} pins")
 
 
 # Layout and parasitics
 def check_gds(folder, level):
-    item = f"gds {level}"
-    path = folder / level / f"{level}.gds"
+    design = LEVELS[level]
+    item = f"gds {label(level)}"
+    path = folder / level / f"{design}.gds"
     if not path.is_file():
         verdict(item, ["missing"], "")
         return
@@ -479,10 +561,10 @@ def check_gds(folder, level):
     layout.read(str(path))
     problems = []
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [level]:
+    if tops != [design]:
         problems.append(f"top cells {tops}")
-    detail = f"top cell {level}, {layout.cells()} cells"
-    if level != PARTITION:
+    detail = f"top cell {design}, {layout.cells()} cells"
+    if design != PARTITION:
         partition = layout.cell(PARTITION)
         if partition is None or partition.child_instances() == 0:
             problems.append(f"{PARTITION} holds no cells")
@@ -492,31 +574,34 @@ def check_gds(folder, level):
 
 
 def check_spef(folder, level):
+    design = LEVELS[level]
     for corner in CORNERS.values():
-        path = folder / level / f"{level}_{corner}.spef"
+        path = folder / level / f"{design}_{corner}.spef"
+        item = f"spef {label(level, design + '_' + corner)}"
         if not path.is_file():
-            verdict(f"spef {level}_{corner}", ["missing"], "")
+            verdict(item, ["missing"], "")
             continue
         with open(path) as handle:
             head = handle.read(2000)
-        design = re.search(r'^\*DESIGN "([^"]+)"', head, re.M)
-        problems = [] if head.startswith("*SPEF") and design and design.group(1) == level else [
-            f"no SPEF header of {level}"]
-        verdict(f"spef {level}_{corner}", problems, f"design {level}")
+        named = re.search(r'^\*DESIGN "([^"]+)"', head, re.M)
+        problems = [] if head.startswith("*SPEF") and named and named.group(1) == design else [
+            f"no SPEF header of {design}"]
+        verdict(item, problems, f"design {design}")
 
 
 def main():
     folder = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/handoff").absolute()
     os.chdir(pathlib.Path(__file__).resolve().parents[2])
     print(f"handoff-check: {folder}")
-    check_files(folder)
-    for level in LEVELS:
+    runs = check_files(folder)
+    check_eco(folder, runs)
+    for level, design in LEVELS.items():
         for mode in MODES:
-            path = folder / level / f"{level}.{mode}.sdc"
+            path = folder / level / f"{design}.{mode}.sdc"
             if path.is_file():
                 check_sdc_text(level, mode, path)
             else:
-                verdict(f"sdc {level}.{mode}", ["missing"], "")
+                verdict(f"sdc {label(level)}.{mode}", ["missing"], "")
         liberty = check_liberty(folder, level)
         lef = check_lef(folder, level)
         netlist = check_netlists(folder, level)

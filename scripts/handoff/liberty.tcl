@@ -12,7 +12,7 @@ read_spef [spef_file $corner]
 # Read the functional constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc, the clock
 # ports' too, and the next level drives these pins with its own cells.
-set handle [open $out/$level/$level.func.sdc]
+set handle [open $views/$level.func.sdc]
 set func_lines [split [read $handle] "\n"]
 close $handle
 set model_sdc $work/$level.$corner.model.sdc
@@ -29,7 +29,7 @@ foreach clock [all_clocks] {
 # The next level times shift mode with this same view, so it carries the
 # shift clocks' arcs too. The test controls are freed, every clock mux passes
 # either clock, and the two modes' clocks never run together.
-set handle [open $out/$level/$level.shift.sdc]
+set handle [open $views/$level.shift.sdc]
 set shift_clocks {}
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^create_clock -name (\S+)} $line -> name] && $name ni $func_clocks} {
@@ -53,12 +53,12 @@ foreach line $func_lines {
 puts "Clocks $func_clocks and $shift_clocks, case analysis freed"
 
 # Write the view
-set file $out/$level/${level}_$corner.lib
+set file $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $file
 set handle [open $file]
 set body [read $handle]
 close $handle
-set title "written by scripts/handoff/liberty.tcl from the sign-off layout of $level at [dict get $corner_names $corner]"
+set title "written by scripts/handoff/liberty.tcl from the sign-off layout of $label at [dict get $corner_names $corner]"
 if {![regsub {comment\s*:\s*"";} $body "comment : \"$title\";" body]} {
   error "no comment attribute in ${level}_$corner.lib"
 }

@@ -6,7 +6,12 @@ import pathlib
 import subprocess
 import sys
 
-LEVELS = ("fmc_group", "fmc_top")
+LEVELS = ("fmc_group", "fmc_top", "fmc_top_eco1")
+CONTENTS = {
+    "fmc_group": "the partition, unchanged from release 1.0 to release 1.1",
+    "fmc_top": "release 1.0's block",
+    "fmc_top_eco1": "release 1.1's block, release 1.0's routed block with the ECO below",
+}
 
 
 def sha256(path):
@@ -51,19 +56,35 @@ def main():
             print(f"manifest: FAIL missing {stage}")
             sys.exit(1)
         runs[level] = json.loads(stage.read_text())
+        runs[level]["name"] = f"{runs[level].get('run', level)}@{runs[level]['report_written']}"
 
     lines = [
         "# FMC hand-off views",
         "# Written by scripts/handoff/manifest.py. The sign-off report has no run number,",
-        "# so a run is named by its level and the time its report.json was written.",
+        "# so a run is named by the name in its report.json and the time that file was written.",
+    ]
+    for level in LEVELS:
+        lines.append(f"# {level}/ holds {CONTENTS[level]}.")
+    lines += [
+        "# The files in fmc_top_eco1/ keep the module's name fmc_top, so they replace",
+        "# those of fmc_top/ one for one, and the partition's views serve both releases.",
         f"commit {commit}",
     ]
     for level, run in runs.items():
         lines.append(
-            f"run {level}@{run['report_written']} verdict {run['verdict']} signoff {run['signoff_version']} "
-            f"report.json sha256 {run['report_sha256']}"
+            f"run {run['name']} verdict {run['verdict']} signoff {run['signoff_version']} "
+            f"report.json sha256 {run['report_sha256']} views {level}/"
         )
+    for level, run in runs.items():
+        eco = run.get("eco")
+        if eco:
+            lines.append(f"eco {level}/ patch {eco['patch']} sha256 {eco['sha256']} files {len(eco['files'])} "
+                         f"read {len(eco['read'])} problems {len(eco['problems'])} run {run['name']}")
+    for level, run in runs.items():
         lines += [f"note {level}: {note}" for note in run["notes"]]
+        eco = run.get("eco", {})
+        lines += [f"note {level}: eco: {note}" for note in eco.get("notes", [])]
+        lines += [f"note {level}: eco problem: {problem}" for problem in eco.get("problems", [])]
     lines.append("")
     lines.append("# sha256 bytes file run made-by")
 
@@ -72,8 +93,7 @@ def main():
     for level in LEVELS:
         for path in sorted((folder / level).iterdir()):
             name = f"{level}/{path.name}"
-            run = f"{level}@{runs[level]['report_written']}"
-            lines.append(f"{sha256(path)} {path.stat().st_size} {name} {run} {maker(path.name)}")
+            lines.append(f"{sha256(path)} {path.stat().st_size} {name} {runs[level]['name']} {maker(path.name)}")
             count += 1
     (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
     print(f"manifest: {count} files listed in {folder / 'MANIFEST.txt'}, commit {commit}")

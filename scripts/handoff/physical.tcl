@@ -5,9 +5,9 @@ read_db $work/final.odb
 set block [ord::get_db_block]
 
 # Write the abstract
-set file $out/$level/$level.lef
+set file $views/$level.lef
 write_abstract_lef -bloat_occupied_layers $file
-add_title $file "# $level abstract, written by scripts/handoff/physical.tcl from the sign-off layout"
+add_title $file "# $label abstract, written by scripts/handoff/physical.tcl from the sign-off layout"
 
 # List the physical-only masters
 # Fill, decap, tap and antenna diode cells carry no logic. The diodes have a
@@ -29,10 +29,10 @@ dict for {master count} $counts {
 }
 
 # Write the logical and the physical netlist
-set file $out/$level/$level.v
+set file $views/$level.v
 write_verilog -remove_cells $physical $file
-add_title $file "// $level netlist without physical-only cells, written by scripts/handoff/physical.tcl"
-set file $out/$level/$level.phys.v
+add_title $file "// $label netlist without physical-only cells, written by scripts/handoff/physical.tcl"
+set file $views/$level.phys.v
 write_verilog -include_pwr_gnd $file
-add_title $file "// $level netlist with every cell and the supplies, written by scripts/handoff/physical.tcl"
+add_title $file "// $label netlist with every cell and the supplies, written by scripts/handoff/physical.tcl"
 puts "Wrote $level.lef, $level.v and $level.phys.v"

@@ -14,7 +14,7 @@ if {$level eq "fmc_top"} {
   read_lef $sram_lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 }
 read_corner_libraries typ
-read_verilog $out/$level/$level.v
+read_verilog $views/$level.v
 link_design $level
 
 # Read the constraints

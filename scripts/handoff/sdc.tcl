@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_sdc sdc/$level.$mode.sdc
 
 # Write them resolved
-set file $out/$level/$level.$mode.sdc
+set file $views/$level.$mode.sdc
 write_sdc -no_timestamp -digits 6 $file
-add_title $file "# $level constraints, $mode mode, written by scripts/handoff/sdc.tcl from sdc/$level.$mode.sdc\nset_units -time ns -capacitance pF"
+add_title $file "# $label constraints, $mode mode, written by scripts/handoff/sdc.tcl from sdc/$level.$mode.sdc\nset_units -time ns -capacitance pF"
 puts "Wrote $level.$mode.sdc"

@@ -1,8 +1,18 @@
 # Hand-off session setup
 
 set level $::env(HANDOFF_LEVEL)
-set work $::env(HANDOFF_WORK)/$level
 set out $::env(HANDOFF_OUT)
+
+# Folder of the level's views
+# Release 1.1's block keeps the module name fmc_top in a folder of its own.
+set folder $level
+set label $level
+if {[info exists ::env(HANDOFF_FOLDER)] && $::env(HANDOFF_FOLDER) ne $level} {
+  set folder $::env(HANDOFF_FOLDER)
+  set label "$level ($folder)"
+}
+set work $::env(HANDOFF_WORK)/$folder
+set views $out/$folder
 
 # Sign-off corner of each view corner
 # The SRAM's fast view is characterized at -55 C, and the cell library's

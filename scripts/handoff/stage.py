@@ -1,11 +1,14 @@
 # Stage a level's sign-off outputs for the hand-off
 
+import argparse
 import datetime
 import hashlib
 import json
 import pathlib
 import shutil
 import sys
+
+from eco import eco_record
 
 
 def fail(text):
@@ -29,8 +32,21 @@ def copy(source, target):
 
 
 def main():
-    level, work = sys.argv[1], pathlib.Path(sys.argv[2])
-    signoff = pathlib.Path("build/signoff") / level
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", help="folder of the level's views")
+    parser.add_argument("work")
+    parser.add_argument("--design", help="module of the level (default: the level)")
+    parser.add_argument("--signoff", help="sign-off folder (default: build/signoff/LEVEL)")
+    parser.add_argument("--build", help="build folder with final.gds (default: build/DESIGN)")
+    parser.add_argument("--run", help="name in the sign-off report (default: the level)")
+    parser.add_argument("--eco", help="patch that the block was built with")
+    parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
+    options = parser.parse_args()
+    level, work = options.level, pathlib.Path(options.work)
+    design = options.design or level
+    signoff = pathlib.Path(options.signoff or f"build/signoff/{level}")
+    build = pathlib.Path(options.build or f"build/{design}")
+    run_name = options.run or level
     staged = work / level
     staged.mkdir(parents=True, exist_ok=True)
     notes = []
@@ -47,20 +63,27 @@ def main():
     for key in ("name", "verdict", "version", "inputs"):
         if key not in report:
             fail(f"{report_file} has no '{key}'")
-    if report["name"] != level:
-        fail(f"{report_file} is a report of {report['name']}")
+    if report["name"] != run_name:
+        fail(f"{report_file} is a report of {report['name']}, not {run_name}")
+    if report.get("top", design) != design:
+        fail(f"{report_file} signs off the module {report['top']}, not {design}")
     inputs = report["inputs"]
     print(f"stage: {level} sign-off {report['verdict']}, report written {written:%Y-%m-%d %H:%M:%S} UTC")
     if report["verdict"] != "PASS":
-        notes.append(f"sign-off verdict {report['verdict']}")
+        held = {}
+        for name, check in report.get("checks", {}).items():
+            if check.get("status") not in ("pass", "n/a"):
+                held.setdefault(check.get("status"), []).append(name)
+        detail = "; ".join(f"{status}: {', '.join(names)}" for status, names in sorted(held.items()))
+        notes.append(f"sign-off verdict {report['verdict']}" + (f" ({detail})" if detail else ""))
     if report.get("not_run"):
         notes.append(f"sign-off checks not run: {', '.join(report['not_run'])}")
 
     # Copy the layout and its stream
     # Both must be the files that sign-off read.
     for name, source, key in (
-        ("final.odb", signoff / "layout/final.odb", f"build/{level}/final.odb"),
-        ("final.gds", pathlib.Path(f"build/{level}/final.gds"), f"build/{level}/final.gds"),
+        ("final.odb", signoff / "layout/final.odb", f"{build}/final.odb"),
+        ("final.gds", build / "final.gds", f"{build}/final.gds"),
     ):
         digest = copy(source, staged / name)
         if key not in inputs:
@@ -82,7 +105,7 @@ def main():
     print(f"stage: parasitics at {', '.join(extracted)}")
 
     # Tie the block to the partition run it was signed off with
-    if level == "fmc_top":
+    if design == "fmc_top":
         group = work / "fmc_group"
         if not (group / "stage.json").is_file():
             fail("stage fmc_group first")
@@ -93,12 +116,26 @@ def main():
         if inputs.get(key) != json.loads((group / "stage.json").read_text())["report_sha256"]:
             notes.append("the block was signed off against an earlier partition report on the same GDS")
 
+    # Tie the block to its ECO
+    eco = None
+    if options.eco:
+        eco = eco_record(pathlib.Path(options.eco), pathlib.Path(options.eco_sources), inputs)
+        if eco["missing"]:
+            fail(f"missing input: {eco['missing']}")
+        if not eco["problems"]:
+            print(f"stage: {options.eco} ties to the run, which read {len(eco['read'])} of the "
+                  f"{len(eco['files'])} files it changes")
+
     # Check that no new run started meanwhile
     if not report_file.is_file() or sha256(report_file) != report_sha:
         fail(f"{report_file} changed while staging, a new sign-off run is under way")
 
     record = {
         "level": level,
+        "design": design,
+        "run": run_name,
+        "signoff": str(signoff),
+        "build": str(build),
         "report_sha256": report_sha,
         "report_written": f"{written:%Y-%m-%dT%H:%M:%SZ}",
         "verdict": report["verdict"],
@@ -106,9 +143,13 @@ def main():
         "spef_corners": extracted,
         "notes": notes,
     }
+    if eco:
+        record["eco"] = eco
     (staged / "stage.json").write_text(json.dumps(record, indent=2) + "\n")
-    for note in notes:
+    for note in notes + (eco["notes"] if eco else []):
         print(f"stage: note: {level} {note}")
+    for problem in eco["problems"] if eco else []:
+        print(f"stage: eco problem, the check will fail: {problem}")
     print(f"stage: {level} staged in {staged}")
 
 

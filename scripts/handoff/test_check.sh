@@ -20,8 +20,8 @@ mkdir -p "$scratch"
 new_tree() {
   tree=$scratch/$1
   rm -rf "$tree"
-  mkdir -p "$tree/work/fmc_group" "$tree/work/fmc_top"
-  for level in fmc_group fmc_top; do
+  for level in fmc_group fmc_top fmc_top_eco1; do
+    mkdir -p "$tree/work/$level"
     cp -rs "$good/$level" "$tree/$level"
     cp "$good/work/$level/stage.json" "$tree/work/$level/"
   done
@@ -113,6 +113,47 @@ list_views
 own_copy "$tree/fmc_top/fmc_top.shift.sdc"
 echo "# edited" >> "$tree/fmc_top/fmc_top.shift.sdc"
 expect_fail stale_manifest "fmc_top/fmc_top.shift.sdc does not match its sha256"
+
+# Move a budget of release 1.1's block off its sign-off number
+new_tree eco_sdc_budget
+own_copy "$tree/fmc_top_eco1/fmc_top.func.sdc"
+sed -i '0,/^set_input_delay 4.000000/s//set_input_delay 3.000000/' "$tree/fmc_top_eco1/fmc_top.func.sdc"
+list_views
+expect_fail eco_sdc_budget "FAIL  sdc fmc_top_eco1/fmc_top.func budgets: .*differs from the budget 4.0"
+
+# Slide a pin of release 1.1's block along its edge
+# The pin stays on the edge, so only the comparison with release 1.0 sees it.
+new_tree eco_abstract
+own_copy "$tree/fmc_top_eco1/fmc_top.lef"
+sed -i '0,/^\( *\)RECT  2240.06 2229.2 2240.26 2230.2 ;/s//\1RECT  2250.06 2229.2 2250.26 2230.2 ;/' \
+  "$tree/fmc_top_eco1/fmc_top.lef"
+list_views
+expect_fail eco_abstract "fmc_top_eco1/fmc_top.lef differs from fmc_top/fmc_top.lef"
+
+# Rename a register that the ECO adds
+new_tree eco_register
+own_copy "$tree/fmc_top_eco1/fmc_top.v"
+sed -i 's/u_regfile\.keep_all\b/u_regfile.keep_every/g' "$tree/fmc_top_eco1/fmc_top.v"
+list_views
+expect_fail eco_register "fmc_top_eco1/fmc_top.v has no register u_regfile.keep_all"
+
+# Build release 1.1's views from release 1.0's run
+new_tree eco_same_run
+"$python" - "$tree/work/fmc_top_eco1/stage.json" "$tree/work/fmc_top/stage.json" <<'PY'
+import json, sys
+eco = json.load(open(sys.argv[1]))
+release = json.load(open(sys.argv[2]))
+eco.update({key: release[key] for key in ("run", "report_sha256", "report_written") if key in release})
+json.dump(eco, open(sys.argv[1], "w"), indent=2)
+PY
+list_views
+expect_fail eco_same_run "fmc_top_eco1/ and fmc_top/ come from the same sign-off run"
+
+# Change the patch after the views were built
+new_tree eco_patch_changed
+list_views
+sed -i 's/^\(eco fmc_top_eco1\/ patch \S* sha256 \)[0-9a-f]*/\1'"$(printf '0%.0s' {1..64})"'/' "$tree/MANIFEST.txt"
+expect_fail eco_patch_changed "eco/eco1.patch changed since the views were built"
 
 # Merge the partition into a block whose GDS lacks it
 # The block's GDS already holds the partition, so this branch of the GDS

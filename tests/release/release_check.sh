@@ -17,7 +17,9 @@ sram_models=(
   "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-bench_files=(tb/fmc_top_tb.sv tests/release/release_monitor.sv tests/release/release_bind.sv)
+bench_files=("${RELEASE_BENCH:-tb/fmc_top_tb.sv}" tests/release/release_monitor.sv tests/release/release_bind.sv)
+rtl_design=${RELEASE_DESIGN:-design.json}
+cases=${RELEASE_CASES:-tests/cases/top}
 run_args=(+test=workload +period_ns=10)
 
 mode=rtl
@@ -40,7 +42,7 @@ for tool in verilator yosys python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 echo "release: $(verilator --version)"
-for input in "$cell_lib" "$clock_gate_model" "${sram_models[@]}" "${bench_files[@]}" tests/cases/top/workload/script.hex; do
+for input in "$cell_lib" "$clock_gate_model" "${sram_models[@]}" "${bench_files[@]}" "$cases/workload/script.hex"; do
   [ -f "$input" ] || fail "missing input: $input"
 done
 
@@ -58,7 +60,7 @@ if [ "$level" = gates ]; then
   design=designs/fmc_group.json
 else
   sources=()
-  design=design.json
+  design=$rtl_design
 fi
 if ! rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
   fail "cannot read the file list of $design"
