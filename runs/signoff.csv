@@ -28,3 +28,19 @@ fmc_top,setup_slack_ns,0.051022
 fmc_top,synth_cells,17192
 fmc_top,timed_endpoints,15548
 fmc_top,wire_length_um,1.98403e+06
+fmc_top_eco1,bench_drain_cycles,4268
+fmc_top_eco1,bench_drain_cycles_keep_all,4267
+fmc_top_eco1,bench_full_scale_drain_cycles,4748
+fmc_top_eco1,cell_area_um2,403071
+fmc_top_eco1,core_area_um2,9.90619e+06
+fmc_top_eco1,die_area_um2,9.99522e+06
+fmc_top_eco1,excepted_endpoints,24
+fmc_top_eco1,exceptions,11
+fmc_top_eco1,hold_slack_ns,0.051196
+fmc_top_eco1,max_delays_ns,8
+fmc_top_eco1,period_ns,10
+fmc_top_eco1,power_mw,90.9778
+fmc_top_eco1,setup_slack_ns,0.085955
+fmc_top_eco1,synth_cells,17129
+fmc_top_eco1,timed_endpoints,15558
+fmc_top_eco1,wire_length_um,1.99384e+06
