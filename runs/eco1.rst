@@ -6,9 +6,13 @@ Release 1.1 adds ``FILTER.keep_all`` (register 0x0C, bit 0), which keeps all
 release 1.0's routed block (``build/fmc_top/final.odb`` from ``make
 top-finish``), with the RTL and bench changes in ``eco/eco1.patch``. The
 partition and its views are release 1.0's. This record covers run eco1-3 of
-``make eco1`` at commit d14f23c, in the working build on top of release 1.0's
-layouts, and its two sign-off runs of ``signoff/fmc_top_eco1.toml``: eco1-s1
-and, with ``--record``, eco1-s2. The earlier runs eco1-1 and eco1-2 are
+``make eco1``, in the working build on top of release 1.0's layouts, and its
+two sign-off runs of ``signoff/fmc_top_eco1.toml`` at commit d14f23c: eco1-s1
+and, with ``--record``, eco1-s2. Run eco1-3 ran from the working tree just
+before d14f23c, which then moved the routing-layer commands of the edit and
+repair scripts into ``eco1_procs.tcl`` unchanged. Run eco1-4, ``make eco1``
+at commit 81caeeb, ran the edit, repair and finish stages again (15 minutes
+44 seconds) and wrote a DEF and netlist byte-identical to eco1-3's. The earlier runs eco1-1 and eco1-2 are
 described where they changed the flow.
 
 =======  ==================================================================

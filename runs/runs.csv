@@ -44,6 +44,7 @@ clean-3,11ef79e,fmc_group,make signoff from a clean checkout (recorded),0.699,0.
 clean-3,11ef79e,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; every project step passes; layout byte-identical to clean-1's
 eco1-1,before d14f23c,fmc_top_eco1,ECO edit and repair (make eco1),,,,,,,,,,"49 gates added; -2.35 ns before repair; repair stopped on DRT-1010 after extraction in the routing session"
 eco1-2,before d14f23c,fmc_top_eco1,ECO through finish (make eco1),0.103,0.000,,0.095,,,403090,,,"sign-off subset: two new flops on a leaf of 10 sinks, ctl_keep[13] and [14] not equal, 8 start cells moved"
-eco1-3,d14f23c,fmc_top_eco1,ECO through finish (make eco1),0.086,0.000,,0.093,,0,403071,23822,,"52 gates and 2 flops added, 45 cells removed, 0 moved; 17 min 28 s"
+eco1-3,before d14f23c,fmc_top_eco1,ECO through finish (make eco1),0.086,0.000,,0.093,,0,403071,23822,,"52 gates and 2 flops added, 45 cells removed, 0 moved; 17 min 28 s"
 eco1-s1,d14f23c,fmc_top_eco1,signoff run (not recorded),0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF FAIL: 30 checks pass; record has no row yet; mutants 25 of 30 open"
 eco1-s2,d14f23c,fmc_top_eco1,signoff run --record,0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF OPEN: 30 checks pass; mutants 25 of 30 open; every project check passes on the ECO'd block"
+eco1-4,81caeeb,fmc_top_eco1,ECO edit through finish again (make eco1),,,,,,,,,,"DEF and netlist byte-identical to eco1-3's; 15 min 44 s"

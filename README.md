@@ -29,10 +29,11 @@ bench, and `make eco1` edits release 1.0's routed database
 The figures of release 1.0 come from the clean-checkout `make signoff` run
 clean-1 at commit fa66c8f, repeated by clean-3 at 11ef79e with the same
 figures and byte-identical layouts (`runs/release_1.rst`,
-`runs/clean_3.rst`). The figures of release 1.1 come from the ECO run eco1-3
-at commit d14f23c and its sign-off runs eco1-s1 and eco1-s2 (recorded), made
-in a working build on top of release 1.0's layouts, and from the project's
-checks on them (`runs/eco1.rst`). Release 1.1 itself, one clean-checkout
+`runs/clean_3.rst`). The figures of release 1.1 come from the ECO run eco1-3,
+made in a working build on top of release 1.0's layouts from the tree just
+before commit d14f23c, from its sign-off runs eco1-s1 and eco1-s2 (recorded)
+at d14f23c, and from the project's checks on them (`runs/eco1.rst`). The ECO
+run again from commit 81caeeb (eco1-4) gave a byte-identical DEF and netlist. Release 1.1 itself, one clean-checkout
 `make signoff` with its release runs, has not been made yet.
 
 **The design is not signed off.** Both blocks miss the mutant score of their
