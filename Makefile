@@ -83,12 +83,16 @@ include flow/eco1_checks.mk
 # the end if any did. The partition's own steps run beside the top's flow,
 # which reads only the partition's views; the top's sign-off reads the
 # partition's report, and the flat checks read both levels' outputs. The
-# ECO starts from release 1.0's routed block, and its own sign-off and
-# checks follow release 1.0's. ECO1_CHECK_STEPS comes from flow/eco1_checks.mk.
+# ECO starts from release 1.0's routed block once the partition's steps are
+# done, and it, its sign-off and its checks (ECO1_CHECK_STEPS, from
+# flow/eco1_checks.mk) run beside release 1.0's sign-off and checks: the two
+# branches write to folders of their own. The before-and-after tables
+# follow both.
 # SIGNOFF_ARGS adds options to every sign-off run, such as --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_GROUP_JOBS ?= 6
-SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_ECO1_JOBS ?= 7
 SIGNOFF_GROUP_STEPS = \
   "signoff run signoff/fmc_group.toml -j $(SIGNOFF_GROUP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_group" \
   "$(MAKE) group-scan-sim" \
@@ -96,8 +100,7 @@ SIGNOFF_GROUP_STEPS = \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
   "$(MAKE) xcheck"
 SIGNOFF_TOP_STEPS = \
-  "$(MAKE) top-finish" \
-  "$(MAKE) eco1"
+  "$(MAKE) top-finish"
 SIGNOFF_LATE_STEPS = \
   "$(MAKE) xcheck-netlist" \
   "signoff run signoff/fmc_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top" \
@@ -110,11 +113,15 @@ SIGNOFF_LATE_STEPS = \
   "$(MAKE) clock-tree" \
   "$(MAKE) flat-gray" \
   "$(MAKE) em-check" \
-  "$(MAKE) em-check-faults" \
-  "signoff run signoff/fmc_top_eco1.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top_eco1" \
-  $(ECO1_CHECK_STEPS) \
+  "$(MAKE) em-check-faults"
+SIGNOFF_ECO1_STEPS = \
+  "$(MAKE) eco1" \
+  "signoff run signoff/fmc_top_eco1.toml -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top_eco1" \
+  $(ECO1_CHECK_STEPS)
+SIGNOFF_END_STEPS = \
   "$(MAKE) eco1-compare"
 SIGNOFF_GROUP_LOG = build/signoff/group_steps.log
+SIGNOFF_ECO1_LOG = build/signoff/eco1_steps.log
 
 # Run a list of steps; $$failed is set to 1 if any fails
 define signoff_steps
@@ -134,5 +141,11 @@ signoff: group-views
 	$(call signoff_steps,$(SIGNOFF_TOP_STEPS)); \
 	if ! wait $$group; then failed=1; fi; \
 	echo "== partition steps:"; cat $(SIGNOFF_GROUP_LOG); \
+	( failed=0; $(call signoff_steps,$(SIGNOFF_ECO1_STEPS)); exit $$failed ) \
+	  > $(SIGNOFF_ECO1_LOG) 2>&1 & eco1=$$!; \
+	echo "== release 1.1 steps in the background, log $(SIGNOFF_ECO1_LOG)"; \
 	$(call signoff_steps,$(SIGNOFF_LATE_STEPS)); \
+	if ! wait $$eco1; then failed=1; fi; \
+	echo "== release 1.1 steps:"; cat $(SIGNOFF_ECO1_LOG); \
+	$(call signoff_steps,$(SIGNOFF_END_STEPS)); \
 	exit $$failed
