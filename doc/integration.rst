@@ -320,7 +320,8 @@ them together. The manifest names the patch with its sha256, and the sign-off
 run that every view comes from.
 
 The ECO kept the clock tree and added two flops to ``core_clk``. On the layout
-of release 1.1 (sign-off run fmc_top_eco1) the flat clock trees are:
+of release 1.1 (run clean-4, sign-off run fmc_top_eco1) the flat clock trees
+are:
 
 ==================  ======  ======  =============  =========  ==============
 Tree                Corner  Sinks   Insertion      Skew       Release 1.0
@@ -387,10 +388,9 @@ Open items and known limitations
   through to the block's ports, the surviving mutants change nothing at
   them; that reading is not proved.
 * Release 1.1 is not signed off either. The block's sign-off run of the
-  release (fmc_top_eco1) passes every design check but the same mutant score,
-  25 of 30 drawn mutants, with the survivors of release 1.0, none of which the
-  ECO touches. The run also fails the record check, because the project's
-  record of figures has no row for fmc_top_eco1.
+  release (clean-4, fmc_top_eco1) passes every check but the same mutant
+  score, 25 of 30 drawn mutants, with the survivors of release 1.0, none of
+  which the ECO touches, and its release run fails on that score alone.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

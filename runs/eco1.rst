@@ -206,5 +206,5 @@ Open
 The mutant score is 25 of 30 (26 needed) and 19 of 20 in control, with the
 same survivors as release 1.0's block; none of the new scenarios catches
 one. The row stands in ``signoff/pending`` as ``fmc_top_eco1:mutants``.
-Release 1.1 itself, a clean-checkout ``make signoff`` with its release
-runs, has not been made.
+Release 1.1 itself, the clean-checkout ``make signoff`` run clean-4 and the
+release runs of each configuration, is recorded in ``runs/release_1_1.rst``.

@@ -48,3 +48,9 @@ eco1-3,before d14f23c,fmc_top_eco1,ECO through finish (make eco1),0.086,0.000,,0
 eco1-s1,d14f23c,fmc_top_eco1,signoff run (not recorded),0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF FAIL: 30 checks pass; record has no row yet; mutants 25 of 30 open"
 eco1-s2,d14f23c,fmc_top_eco1,signoff run --record,0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF OPEN: 30 checks pass; mutants 25 of 30 open; every project check passes on the ECO'd block"
 eco1-4,81caeeb,fmc_top_eco1,ECO edit through finish again (make eco1),,,,,,,,,,"DEF and netlist byte-identical to eco1-3's; 15 min 44 s"
+clean-4,2fa9118,fmc_group,make signoff from a clean checkout (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 29 checks passed; layout byte-identical to the working build's
+clean-4,2fa9118,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,SIGNOFF OPEN; 29 checks pass; mutants 25 of 30 open; every project step passes; layout byte-identical to the working build's
+clean-4,2fa9118,fmc_top_eco1,make signoff from a clean checkout (recorded),0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF OPEN; 30 checks pass; mutants 25 of 30 open; every ECO check passes; ECO byte-identical to eco1-3's; whole run 3 h 50 min"
+release-4,2fa9118,fmc_group,sign-off run with the release bars on the working build,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
+release-5,2fa9118,fmc_top,sign-off run with the release bars on the working build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF FAIL; 30 checks passed; mutants 25 of 30 failed
+release-6,2fa9118,fmc_top_eco1,sign-off run with the release bars on the working build,0.086,0.000,,0.051,0,0,403071,23822,,SIGNOFF FAIL; 31 checks passed; mutants 25 of 30 failed

@@ -20,21 +20,23 @@ release 1.0's routed block: `eco/eco1.patch` changes the top's RTL and its
 bench, and `make eco1` edits release 1.0's routed database
 (`doc/flow.rst`, Release 1.1 ECO). The partition is release 1.0's.
 
-| Configuration | What it signs off | Verdict |
-|---|---|---|
-| `signoff/fmc_group.toml` | the partition, both releases | SIGNOFF PASS |
-| `signoff/fmc_top.toml` | release 1.0's block | SIGNOFF OPEN, mutants alone |
-| `signoff/fmc_top_eco1.toml` | release 1.1's block, the ECO | SIGNOFF OPEN, mutants alone |
+| Configuration | What it signs off | clean-4 (recorded) | Release run |
+|---|---|---|---|
+| `signoff/fmc_group.toml` | the partition, both releases | SIGNOFF PASS | SIGNOFF PASS |
+| `signoff/fmc_top.toml` | release 1.0's block | SIGNOFF OPEN, mutants alone | SIGNOFF FAIL, mutants alone |
+| `signoff/fmc_top_eco1.toml` | release 1.1's block, the ECO | SIGNOFF OPEN, mutants alone | SIGNOFF FAIL, mutants alone |
 
-The figures of release 1.0 come from the clean-checkout `make signoff` run
-clean-1 at commit fa66c8f, repeated by clean-3 at 11ef79e with the same
-figures and byte-identical layouts (`runs/release_1.rst`,
-`runs/clean_3.rst`). The figures of release 1.1 come from the ECO run eco1-3,
-made in a working build on top of release 1.0's layouts from the tree just
-before commit d14f23c, from its sign-off runs eco1-s1 and eco1-s2 (recorded)
-at d14f23c, and from the project's checks on them (`runs/eco1.rst`). The ECO
-run again from commit 81caeeb (eco1-4) gave a byte-identical DEF and netlist. Release 1.1 itself, one clean-checkout
-`make signoff` with its release runs, has not been made yet.
+Release 1.1 is the commit that records run clean-4 and the release runs.
+Clean-4 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 2fa9118: it rebuilt both levels of release 1.0, applied the ECO, and
+ran the sign-off command on all three configurations and every project
+check, with layouts byte-identical to those of the working build. The
+release runs of each configuration ran at the same commit
+(`runs/release_1_1.rst`). The figures below come from clean-4 and equal
+those of the earlier records: for release 1.0 the clean-checkout runs
+clean-1 (commit fa66c8f) and clean-3 (11ef79e) (`runs/release_1.rst`,
+`runs/clean_3.rst`), for release 1.1 the ECO run eco1-3 and its recorded
+sign-off run eco1-s2 at d14f23c (`runs/eco1.rst`).
 
 **The design is not signed off.** Both blocks miss the mutant score of their
 testbench by one: 25 of 30 drawn mutants caught, 26 needed (19 of 20 in
@@ -89,6 +91,8 @@ Closed:
 - The keep-all setting: specification, interface guide, reference model,
   bench scenarios (which fail on release 1.0's RTL), the patch, the ECO and
   its sign-off configuration with a `[frozen]` table and its own goals.
+- Release 1.1's clean-checkout `make signoff` (clean-4) and the release runs
+  of all three configurations, whose verdicts are in the table above.
 
 Open:
 
@@ -96,11 +100,13 @@ Open:
   `signoff/pending`. The reading of each survivor, the port-trace and
   release-fill probes and the bound checks that see two of them are in
   `runs/mutant_survivors.rst`.
-- Release 1.1: one `make signoff SIGNOFF_ARGS=--record` from a clean
-  checkout, and `signoff run --release` on each configuration.
 - `ID` reads the same value in both releases, so software tells them apart
   only by probing `FILTER` (design review K1, `doc/design_review.rst`).
 - The hand-off views are preliminary while the block is not signed off.
+- One Metal2 area marker (M2.d) of the kit's extra DRC rules lies inside
+  `u_group0` in the ECO'd block's sign-off runs; the drc check does not count
+  it. Read by hand, it is a via pad that the command's checked GDS keeps
+  without the partition's wire under it (`runs/release_1_1.rst`).
 - The capture mode of scan is constrained by no mode, so a pattern generator
   must mask the flops that the integration notes list.
 
@@ -128,7 +134,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, and lock, design, bench and coverage of release 1.1; the bound SRAM and clock gate checks, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
-| `make signoff` | rebuilds both levels of release 1.0 to GDS, applies the ECO, and runs the sign-off command on `fmc_group`, `fmc_top` and `fmc_top_eco1` and every project script on both blocks; `SIGNOFF_ARGS=--record` records the runs (hours, outside CI) |
+| `make signoff` | rebuilds both levels of release 1.0 to GDS, applies the ECO, and runs the sign-off command on `fmc_group`, `fmc_top` and `fmc_top_eco1` and every project script on both blocks, release 1.1's beside release 1.0's; `SIGNOFF_ARGS=--record` records the runs (about 4 hours on 15 cores, outside CI) |
 | `make eco1` | release 1.0's block, then the ECO on its routed database into `build/fmc_top_eco1` |
 | `make eco1-src bench-eco1` | the patched copy of the sources in `build/eco1/src`, and the function checks of release 1.1 |
 | `make handoff` | the hand-off views of the partition and of both blocks in `build/handoff`, with a manifest and its check |
