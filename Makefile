@@ -66,7 +66,7 @@ top-scan-sim: top-finish
 	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
-ci: bench bench-eco1 bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
+ci: mutant-proofs-fault bench bench-eco1 bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
 include flow/fmc_group_back.mk
 include flow/checks.mk
 include flow/release.mk
@@ -75,6 +75,7 @@ include flow/handoff.mk
 include flow/xcheck_netlist.mk
 include flow/reports.mk
 include flow/probes.mk
+include flow/mutant_proofs.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
 
