@@ -41,6 +41,8 @@ OP_JUNK = 0x43
 OP_STOPPED_RESET = 0x44
 OP_WAIT_SEQUENCE = 0x50
 OP_WAIT_QUIET = 0x51
+OP_SEEN = 0x26
+OP_LANE_LOCK = 0x47
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -705,6 +707,17 @@ class Case:
         self.emit(OP_STOPPED_RESET, stop_ns, 2 + 16)
         self.after_core_reset()
 
+    def lane_clock_lock(self, offsets):
+        """Lane k rises offsets[k] ns after a core_clk rising edge, at the nominal period."""
+        self.emit(OP_LANE_LOCK, sum(offset << (8 * lane) for lane, offset in enumerate(offsets)), 4)
+
+    # Collect the reads of a register, then check that each bit of bits was read as set
+    def seen_start(self, address):
+        self.emit(OP_SEEN, (address << 40) | (1 << 32))
+
+    def seen_check(self, address, bits):
+        self.emit(OP_SEEN, (address << 40) | bits)
+
     def junk(self, cycles):
         self.emit(OP_JUNK, cycles, cycles)
 
@@ -879,6 +892,63 @@ def swept_core_resets(case):
     case.text("clean transmit after the last reset")
     sequence = case.fire(100, 0, 0)
     case.wait_sequence(sequence)
+
+
+# Lane 2's marker 225 ns (11.25 words) ahead of the other three
+GAP_SKEWS = (12, 12, 0, 12)
+
+# Lane clock phases in ns after a core_clk rising edge
+GAP_PHASES = (5, 5, 0, 5)
+
+# Lane 0 reset length in lane cycles, above the minimum of 16
+GAP_RESET_CYCLES = 20
+
+# Lane 0 reset offsets from the fire, in core cycles. Group 2 is released at about 61
+# and its gap word reaches the head at about 77, so the sweep runs from well after the
+# release to well after the gap word. An earlier reset abandons group 2 while it is
+# held, which is another history.
+GAP_OFFSETS = range(56, 83)
+
+OVERFLOW_LANE_2 = 1 << 10
+
+
+def released_gap_sweep(case):
+    # Group 2 holds its marker while lane 2 streams on and is released just below its
+    # high-water mark. The lane side sees the freed entries only through its
+    # synchronizer, so it still drops one word after the release. A lane 0 reset then
+    # abandons the firing, one core cycle later in each sub-trial. Every sub-trial
+    # starts from the same lane clock phases and resets, so the history up to the
+    # lane 0 reset is the same.
+    #
+    # The lost word reaches the core side as the gap bit of the next word, which a
+    # released and an idle reader both read as it arrives. Read inside the firing it
+    # abandons the firing as a loss, read after the lane 0 reset has ended the firing
+    # it raises overflow of lane 2. So every STATUS read must show loss or overflow
+    # bit 10, and the sweep must show each of them at least once. Every read must also
+    # show empty (the transmit's only firing is abandoned), no other cause or overflow
+    # bit, and ABANDON_COUNT 1. lane_reset is left open, because a loss seen first ends
+    # the firing before the lane 0 reset reaches it.
+    case.text("lane 2 drops a word after release, lane 0 reset swept across its gap word")
+    case.seen_start(STATUS)
+    for offset in GAP_OFFSETS:
+        case.text(f"lane 0 reset {offset} cycles after the fire")
+        case.lane_clock_lock(GAP_PHASES)
+        case.all_reset()
+        case.write(CONTROL, 1)
+        case.write(DESKEW_TIMEOUT, 255)
+        case.settings(0, 2, 16, 0xE3)
+        case.mark()
+        case.fire(100, 0, 0, outcome=AFTER, skews=GAP_SKEWS)
+        case.last_started.firings[-1].checked = True
+        case.at(100 + offset)
+        case.emit(OP_LANE_RESET, (GAP_RESET_CYCLES << 16) | 0b0001, 2 + 2 * GAP_RESET_CYCLES + 2)
+        case.maybe_status(LANE_RESET)
+        case.status_any |= LOSS | OVERFLOW_LANE_2
+        case.at(400)
+        case.read(STATUS)
+        case.read(ABANDON_COUNT)
+    case.seen_check(STATUS, LOSS | OVERFLOW_LANE_2)
+    case.write(STATUS, 0xFFF)
 
 
 def run_workload():
@@ -1351,6 +1421,7 @@ def run_phases():
     case.ready(READY_HIGH)
     final_status(case)
     swept_core_resets(case)
+    released_gap_sweep(case)
     finish_case(case)
     return case
 

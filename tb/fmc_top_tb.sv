@@ -41,6 +41,8 @@ module fmc_top_tb;
   localparam logic [7:0] OP_STOPPED_RESET = 8'h44;
   localparam logic [7:0] OP_TEST_CLOCK = 8'h45;
   localparam logic [7:0] OP_LANE_RESET_FIRE = 8'h46;
+  localparam logic [7:0] OP_LANE_LOCK = 8'h47;
+  localparam logic [7:0] OP_SEEN = 8'h26;
   localparam logic [7:0] OP_WAIT_SEQUENCE = 8'h50;
   localparam logic [7:0] OP_WAIT_QUIET = 8'h51;
 
@@ -184,6 +186,9 @@ module fmc_top_tb;
   int core_rise_cycle = 0;
   bit core_clock_stopped = 1'b0;
   bit lane_clocks_stopped = 1'b0;
+  bit lane_clocks_parked = 1'b0;
+  bit lane_parked [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  real lane_restart_ns [4];
   bit test_clocking = 1'b0;
   bit scan_tick = 1'b0;
   bit scan_gap = 1'b0;
@@ -194,6 +199,11 @@ module fmc_top_tb;
   int ready_high = 1;
   int ready_low_length = 1;
   int ready_count = 0;
+
+  // Bits seen in the reads of one register
+  bit seen_on = 1'b0;
+  logic [7:0] seen_address = 8'd0;
+  logic [31:0] seen_bits = 32'd0;
 
   // Register handshake state
   int ack_expected_cycle = -1;
@@ -427,7 +437,15 @@ module fmc_top_tb;
       #(lane_phase_ns[k]);
       forever begin
         #(lane_period_ns[k] / 2.0);
-        if (lane_clk[k] || !lane_clocks_stopped) lane_clk[k] = ~lane_clk[k];
+        if (lane_clk[k] || !lane_clocks_stopped) begin
+          lane_clk[k] = ~lane_clk[k];
+        end else if (lane_clocks_parked) begin
+          // Park low, then restart from the instant that lock_lane_clocks picks
+          lane_parked[k] = 1'b1;
+          wait (!lane_clocks_parked);
+          lane_parked[k] = 1'b0;
+          #(lane_restart_ns[k]);
+        end
       end
     end
 
@@ -889,8 +907,9 @@ module fmc_top_tb;
     register_access(1'b0, address, 32'd0, data);
   endtask
 
-  // Resets at their minimum length, asserted between clock edges
-  task automatic assert_resets(input bit core, input logic [3:0] lanes, input bit together);
+  // Resets asserted between clock edges, the core reset at its minimum length and
+  // the lane resets for lane_cycles of their own clocks
+  task automatic assert_resets(input bit core, input logic [3:0] lanes, input bit together, input int lane_cycles);
     real offset;
     real release_at [5];
     bit pending [5];
@@ -913,10 +932,10 @@ module fmc_top_tb;
     $display("[%0d] reset asserted: core %0b lanes %04b%s", cycle, core, lanes,
              together ? ", released together" : "");
 
-    // Release each reset after 16 cycles of its own clock, earliest first
+    // Release each reset after its length in cycles of its own clock, earliest first
     for (int k = 0; k < 4; k++) begin
       pending[k] = lanes[k];
-      release_at[k] = start + real'(LANE_RESET_CYCLES) * lane_period_ns[k];
+      release_at[k] = start + real'(lane_cycles) * lane_period_ns[k];
     end
     pending[4] = core;
     release_at[4] = start + real'(CORE_RESET_CYCLES) * core_period_ns;
@@ -1055,6 +1074,25 @@ module fmc_top_tb;
     lane_clocks_stopped = 1'b0;
     @(negedge core_clk);
     $display("[%0d] test mode off, functional clocks", cycle);
+  endtask
+
+  // Stop the lane clocks low and restart them at the nominal period, lane k rising
+  // offset_ns[k] after a core_clk rising edge. The ppm offsets end here, so the
+  // phases hold to the end of the run.
+  task automatic lock_lane_clocks(input int offset_ns [4]);
+    lane_clocks_stopped = 1'b1;
+    lane_clocks_parked = 1'b1;
+    wait (lane_parked[0] && lane_parked[1] && lane_parked[2] && lane_parked[3]);
+    @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      lane_period_ns[k] = LANE_NOMINAL_NS;
+      lane_restart_ns[k] = real'(offset_ns[k]) + core_period_ns - LANE_NOMINAL_NS / 2.0;
+    end
+    lane_clocks_stopped = 1'b0;
+    lane_clocks_parked = 1'b0;
+    @(negedge core_clk);
+    $display("[%0d] lane clocks locked, rising %0d %0d %0d %0d ns after core_clk", cycle,
+             offset_ns[0], offset_ns[1], offset_ns[2], offset_ns[3]);
   endtask
 
   // A strobe and a write at the second edge after core_rst_n rises, which must be
@@ -1323,6 +1361,23 @@ module fmc_top_tb;
                            command[47:40], value, masks[63:32]));
           end
           $display("[%0d] register 0x%02h = 0x%08h", cycle, command[47:40], value);
+          if (seen_on && (command[47:40] == seen_address)) seen_bits |= value;
+        end
+
+        OP_SEEN: begin
+          if (command[32]) begin
+            seen_on = 1'b1;
+            seen_address = command[47:40];
+            seen_bits = 32'd0;
+          end else begin
+            seen_on = 1'b0;
+            if ((seen_bits & command[31:0]) != command[31:0]) begin
+              fail($sformatf("register 0x%02h: bits 0x%08h never read as set, reads gave 0x%08h",
+                             command[47:40], command[31:0] & ~seen_bits, seen_bits));
+            end
+            $display("[%0d] register 0x%02h: every bit of 0x%08h read as set at least once", cycle,
+                     command[47:40], command[31:0]);
+          end
         end
 
         OP_OVERLAP: begin
@@ -1379,15 +1434,16 @@ module fmc_top_tb;
         end
 
         OP_CORE_RESET: begin
-          assert_resets(1'b1, 4'b0000, 1'b0);
+          assert_resets(1'b1, 4'b0000, 1'b0, LANE_RESET_CYCLES);
         end
 
         OP_LANE_RESET: begin
-          assert_resets(1'b0, command[3:0], 1'b0);
+          assert_resets(1'b0, command[3:0], 1'b0,
+                        (command[31:16] == 16'd0) ? LANE_RESET_CYCLES : int'(command[31:16]));
         end
 
         OP_ALL_RESET: begin
-          assert_resets(1'b1, 4'b1111, command[0]);
+          assert_resets(1'b1, 4'b1111, command[0], LANE_RESET_CYCLES);
         end
 
         OP_JUNK: begin
@@ -1401,6 +1457,12 @@ module fmc_top_tb;
         OP_TEST_CLOCK: begin
           if (command[0]) enter_test_clocking();
           else leave_test_clocking();
+        end
+
+        OP_LANE_LOCK: begin
+          int offsets [4];
+          for (int k = 0; k < 4; k++) offsets[k] = int'(command[8 * k +: 8]);
+          lock_lane_clocks(offsets);
         end
 
         OP_LANE_RESET_FIRE: begin
