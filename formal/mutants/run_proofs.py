@@ -64,9 +64,10 @@ def prepare(mutant, out):
                             capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"{mutant}: {result.stdout.strip()} {result.stderr.strip()}")
-    for item in (HERE / mutant).iterdir():
-        if item.is_file():
-            shutil.copyfile(item, folder / item.name)
+    for source in (HERE / "models", HERE / mutant):
+        for item in source.iterdir():
+            if item.is_file():
+                shutil.copyfile(item, folder / item.name)
     return folder
 
 
@@ -103,9 +104,8 @@ def run_job(folder, job):
         trace = re.findall(r"counterexample trace: (\S+)", text)
         unreached = re.findall(r"unreached cover statement (\S+) at (\S+)", text)
         if failed:
-            detail = f"assertion {failed[0][1]} fails at step {failed[0][2]}, trace {name}/{trace[0] if trace else '?'}"
-            if trace:
-                detail = f"assertion {failed[0][1]} fails at step {failed[0][2]}, trace {folder.name}/{trace[0]}"
+            path = trace[0] if trace else f"{name}/engine_0/trace.vcd"
+            detail = f"assertion {failed[0][1]} fails at step {failed[0][2]}, trace {folder.name}/{path}"
         elif unreached:
             detail = f"cover {unreached[0][1]} not reached"
         else:
