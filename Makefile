@@ -99,7 +99,9 @@ SIGNOFF_GROUP_STEPS = \
   "$(MAKE) group-scan-sim" \
   "$(MAKE) gray-report GRAY_DB=build/signoff/fmc_group/layout/final.odb GRAY_REPORTS=build/reports/routed \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
-  "$(MAKE) xcheck"
+  "$(MAKE) xcheck" \
+  "$(MAKE) mutant-proofs MUTANT_PROOF_JOBS=2" \
+  "$(MAKE) mutant-proofs-fault"
 SIGNOFF_TOP_STEPS = \
   "$(MAKE) top-finish"
 SIGNOFF_LATE_STEPS = \

@@ -1,14 +1,20 @@
 Block mutant survivors: what each one changes, and the runs behind it
 =====================================================================
 
-The block's mutant check (``fmc_top:mutants``) stays at 25 of 30 drawn
-mutants caught (26 needed) and 19 of 20 in control, the figures of clean-1
-at commit fa66c8f. Three rounds of new scenarios caught none of the
-survivors. This record follows each survivor from the mutated line to the
-block's ports by reading the design, and gives the runs that back that
-reading: the release-fill probe, the port-trace probe and the bound checks.
-It adds no scenario to the bench, and no formal proof was run. Where a step
-below rests on reading the design, it says so.
+This record follows each survivor of the block's mutant check from the
+mutated line to the block's ports by reading the design, as it stood at 25
+of 30 drawn mutants caught (26 needed) and 19 of 20 in control, the figures
+of clean-1 at commit fa66c8f. It gives the runs that backed that reading:
+the release-fill probe, the port-trace probe and the bound checks. Where a
+step below rests on reading the design, it says so.
+
+The reading of survivor 12 is wrong. A released group can still drop a word
+after its release, when the lane clock's edges fall on ``core_clk`` edges,
+and the mutant then hides the lost word from ``STATUS``. A scenario of the
+block bench now catches it, and the score is 26 of 30. The other five
+survivors are proved to change nothing at the block's ports. Both results
+are in ``runs/mutant_proofs.rst``, which supersedes the readings below where
+the two differ.
 
 Survivors of the draw over all modules
 --------------------------------------
@@ -100,8 +106,12 @@ words would show the difference:
 
 From reading the design, survivor 12 therefore changes nothing at the
 block's ports in any sequence that the specification allows, provided that
-no word is dropped after a release, which the probe supports and no proof
-covers. The cycle
+no word is dropped after a release, which the probe supported and no proof
+covered. That proviso fails: with ``lane_clk2``'s edges on ``core_clk``
+edges and lane 2 about 11 words early, group 2 is released at a fill of 13
+and its lane still drops a word, whose gap word can meet a ``ctl_abandon``
+from another lane's reset (``runs/mutant_proofs.rst``). The probe's phases
+never put the two clocks' edges together. The cycle
 counts above were read from the RTL (deskew controller, partition input
 flops, gate reader, lane buffer); they were not measured on a mutated
 simulation, because the bench has no operation that starts a lane's next

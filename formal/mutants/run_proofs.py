@@ -64,7 +64,7 @@ def prepare(mutant, out):
                             capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"{mutant}: {result.stdout.strip()} {result.stderr.strip()}")
-    for source in (HERE / "models", HERE / mutant):
+    for source in (HERE / "models", HERE / "common", HERE / mutant):
         for item in source.iterdir():
             if item.is_file():
                 shutil.copyfile(item, folder / item.name)
@@ -232,8 +232,9 @@ def main():
         else:
             verdict = "UNDECIDED"
             failed = True
+        refuted = "refutes: " if verdict == "COUNTEREXAMPLE" else ""
         print(f"MUTANT {mutant[1:]} {verdict} by {decider['job']} ({decider['scope']}, {status} in {seconds:.0f} s): "
-              f"{decider['claim']}", flush=True)
+              f"{refuted}{decider['claim']}", flush=True)
     # Counterexamples that the record does not expect
     for mutant in mutants:
         for job in plans[mutant]:

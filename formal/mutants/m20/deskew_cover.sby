@@ -1,0 +1,13 @@
+[options]
+mode cover
+depth 20
+
+[engines]
+smtbmc
+
+[script]
+read_slang ../../gold/fmc_tx_sequencer.sv ../../gold/fmc_deskew.sv deskew_guard.sv --top deskew_guard
+prep -top deskew_guard
+
+[files]
+deskew_guard.sv

@@ -1,0 +1,16 @@
+[options]
+mode prove
+depth 3
+multiclock on
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang ../../gold/fmc_pkg.sv ../../gold/fmc_clock_gate.sv ../../gold/fmc_stream_buffer.sv ../../gold/fmc_merger.sv sg13g2_slgcp_1.sv miter_merger.sv --top miter_merger
+prep -top miter_merger
+formalff -clk2ff w:global_clk %co:+[CLK] w:global_clk %d
+
+[files]
+sg13g2_slgcp_1.sv
+miter_merger.sv

@@ -1,0 +1,13 @@
+[options]
+mode prove
+depth 2
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang ../../gold/fmc_pkg.sv ../../gold/fmc_sample_reader.sv miter_reader.sv --top miter_reader
+prep -top miter_reader
+
+[files]
+miter_reader.sv
