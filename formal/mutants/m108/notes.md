@@ -65,7 +65,8 @@ job folder, with `multiclock on`). The gate enable is `busy | start | !rst_n`
 as in `fmc_compressor`, and `busy` and `done` are copied from the compressor
 with `final_sent` free. `read_slot` is copied from the partition's "Port A
 slot" flop, so it toggles on the free core clock from reset while the reader
-may be stopped. `core_clock.v` toggles the core clock at every solver step.
+may be stopped. `core_clock.v` (in `formal/mutants/common/`) toggles the core
+clock at every solver step.
 
 `start`, `start_half`, `start_keep`, `start_blocks`, `start_step`,
 `read_data`, `run` and `final_sent` come from core clock flops with free
