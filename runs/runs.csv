@@ -54,3 +54,9 @@ clean-4,2fa9118,fmc_top_eco1,make signoff from a clean checkout (recorded),0.086
 release-4,2fa9118,fmc_group,sign-off run with the release bars on the working build,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
 release-5,2fa9118,fmc_top,sign-off run with the release bars on the working build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF FAIL; 30 checks passed; mutants 25 of 30 failed
 release-6,2fa9118,fmc_top_eco1,sign-off run with the release bars on the working build,0.086,0.000,,0.051,0,0,403071,23822,,SIGNOFF FAIL; 31 checks passed; mutants 25 of 30 failed
+mutants-19a,345920f,fmc_top,"signoff run --only lock,design,bench,coverage,mutants on the working build",,,,,,,,,,"mutants 26 of 30 (survivor 12 caught by the phases run's lane 0 reset sweep), 19 of 20 in control; failed only on the pending row fmc_top:mutants, which was then removed"
+mutants-19b,345920f,fmc_top_eco1,"signoff run --only lock,design,bench,coverage,mutants on the working build",,,,,,,,,,"mutants 26 of 30 (survivor 12 caught), 19 of 20 in control; failed only on the pending row fmc_top_eco1:mutants, which was then removed"
+proofs-1,ae5ada6,fmc_top,make mutant-proofs and make mutant-proofs-fault on the working tree,,,,,,,,,,"52 jobs in 10 min 46 s: survivors 5, 10, 20, 22 and 108 proved equivalent, 12 refuted by a counterexample (caught by the bench); the fault run on mutant 0 fails with its counterexample"
+release-7,ae5ada6,fmc_group,sign-off run with the release bars on the working build,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
+release-8,ae5ada6,fmc_top,sign-off run with the release bars on the working build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control
+release-9,ae5ada6,fmc_top_eco1,sign-off run with the release bars on the working build,0.086,0.000,,0.051,0,0,403071,23822,,SIGNOFF PASS; 32 checks passed; mutants 26 of 30 and 19 of 20 in control

@@ -119,13 +119,15 @@ Open:
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the SoC owner, with the scan chains and the capture-mode masks |
 | `doc/flow.rst` | the implementation flow, its stages and the release 1.1 ECO |
-| `runs/` | run table, sign-off records, the ECO record and the reading of the mutant survivors |
+| `runs/` | run table, sign-off records, the ECO record, the reading of the mutant survivors and their proofs |
+| `formal/mutants/` | each surviving block mutant as a patch, its proof jobs and their notes |
 
 ## Tools
 
 The project needs the installed tools of the IHP SG13G2 design machine:
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, GNU patch and the
+Verilator 5, Icarus Verilog 13, KLayout, SBY with Z3, Yices and ABC,
+Python 3.11, GNU patch and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off.
 
@@ -133,10 +135,11 @@ sign-off command `signoff`, which is the project's sign-off: only its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, and lock, design, bench and coverage of release 1.1; the bound SRAM and clock gate checks, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
-| `make signoff` | rebuilds both levels of release 1.0 to GDS, applies the ECO, and runs the sign-off command on `fmc_group`, `fmc_top` and `fmc_top_eco1` and every project script on both blocks, release 1.1's beside release 1.0's; `SIGNOFF_ARGS=--record` records the runs (about 4 hours on 15 cores, outside CI) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, and lock, design, bench and coverage of release 1.1; the fault check of the mutant proofs; the bound SRAM and clock gate checks, the four-state reset simulation, the partition flow through placement with its gate, the Gray-bus report, the floorplan rules and `signoff run --early` on both levels |
+| `make signoff` | rebuilds both levels of release 1.0 to GDS, applies the ECO, and runs the sign-off command on `fmc_group`, `fmc_top` and `fmc_top_eco1` and every project script on both blocks, release 1.1's beside release 1.0's, and the mutant proofs; `SIGNOFF_ARGS=--record` records the runs (about 4 hours on 15 cores, outside CI) |
 | `make eco1` | release 1.0's block, then the ECO on its routed database into `build/fmc_top_eco1` |
 | `make eco1-src bench-eco1` | the patched copy of the sources in `build/eco1/src`, and the function checks of release 1.1 |
+| `make mutant-proofs` | the formal proofs of the surviving block mutants, one verdict line each (`runs/mutant_proofs.rst`; about 11 minutes with 4 solver processes) |
 | `make handoff` | the hand-off views of the partition and of both blocks in `build/handoff`, with a manifest and its check |
 | `make cases` | regenerates release 1.0's bench vectors from the reference model |
 
