@@ -17,8 +17,9 @@ Hand-off views
 --------------
 
 The views below are built by ``make handoff`` from the sign-off databases of
-both levels. Until the block has signed off they are preliminary. The table
-of targets and results says what is met.
+both levels. They were made from the clean-checkout run clean-4 of release
+1.1, whose layouts are those of release 1.1.1's signed-off run clean-5. The
+table of targets and results says what is met.
 
 ================  ==================  ========================================
 View              Levels              Contents
@@ -381,16 +382,11 @@ What the SoC must guarantee
 Open items and known limitations
 --------------------------------
 
-* Release 1.0 is not signed off. The block's sign-off run of the release
-  (clean-1) passes every check but the mutant score of its testbench, 25 of
-  30 drawn mutants against 26 needed, and its release run fails on that
-  score alone. The partition signs off and passes its release run. Read
-  through to the block's ports, the surviving mutants change nothing at
-  them; that reading is not proved.
-* Release 1.1 is not signed off either. The block's sign-off run of the
-  release (clean-4, fmc_top_eco1) passes every check but the same mutant
-  score, 25 of 30 drawn mutants, with the survivors of release 1.0, none of
-  which the ECO touches, and its release run fails on that score alone.
+* Release 1.1.1 signs off both blocks and the partition: its clean-checkout
+  run clean-5 gives SIGNOFF PASS at all three and every project script
+  passes. It is release 1.1's design with a stronger testbench, which
+  catches 26 of 30 drawn mutants of the block. The layouts, and so these
+  views, are those of release 1.1, for both block configurations.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

@@ -129,7 +129,9 @@ at both block configurations (``signoff run --only
 lock,design,bench,coverage,mutants`` on ``fmc_top`` and ``fmc_top_eco1``,
 630 s and 638 s with 4 jobs, on commit 345920f). Both failed only because
 the pending rows ``fmc_top:mutants`` and ``fmc_top_eco1:mutants`` had
-nothing left to cover, and those rows were removed (commit 9df542d).
+nothing left to cover, and those rows were removed (commit 9df542d). The
+clean-checkout run clean-5 of that commit then gave SIGNOFF PASS at both
+blocks, with the same score (``runs/release_1_1_1.rst``).
 
 Survivor 10
 -----------

@@ -60,3 +60,6 @@ proofs-1,ae5ada6,fmc_top,make mutant-proofs and make mutant-proofs-fault on the 
 release-7,ae5ada6,fmc_group,sign-off run with the release bars on the working build,0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 30 checks passed
 release-8,ae5ada6,fmc_top,sign-off run with the release bars on the working build,0.051,0.000,,0.051,0,0,402780,,,SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control
 release-9,ae5ada6,fmc_top_eco1,sign-off run with the release bars on the working build,0.086,0.000,,0.051,0,0,403071,23822,,SIGNOFF PASS; 32 checks passed; mutants 26 of 30 and 19 of 20 in control
+clean-5,9df542d,fmc_group,make signoff from a clean checkout (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 29 checks pass; layouts byte-identical to clean-4's
+clean-5,9df542d,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,"SIGNOFF PASS; 30 checks pass; mutants 26 of 30, 19 of 20 in control; every project script passes"
+clean-5,9df542d,fmc_top_eco1,make signoff from a clean checkout (recorded),0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF PASS; 31 checks pass; mutants 26 of 30, 19 of 20 in control; every ECO check passes; whole run 3 h 41 min"

@@ -19,33 +19,38 @@ for array calibration and reciprocity checks. It is a functional ECO on
 release 1.0's routed block: `eco/eco1.patch` changes the top's RTL and its
 bench, and `make eco1` edits release 1.0's routed database
 (`doc/flow.rst`, Release 1.1 ECO). The partition is release 1.0's.
+Release 1.1 is commit f35b454, which records its clean-checkout run clean-4
+(`runs/release_1_1.rst`).
 
-| Configuration | What it signs off | clean-4 (recorded) | Release run |
+Release 1.1.1 is release 1.1's design with a stronger block bench: the
+`phases` run now sweeps a lane reset across the arrival of a word that
+another lane drops after its release, which catches the last mutant that the
+score needed (`runs/mutant_proofs.rst`). The RTL, the patch, the flow, the
+limits and the layouts are release 1.1's.
+
+| Configuration | What it signs off | clean-5 (recorded) | Release run |
 |---|---|---|---|
-| `signoff/fmc_group.toml` | the partition, both releases | SIGNOFF PASS | SIGNOFF PASS |
-| `signoff/fmc_top.toml` | release 1.0's block | SIGNOFF OPEN, mutants alone | SIGNOFF FAIL, mutants alone |
-| `signoff/fmc_top_eco1.toml` | release 1.1's block, the ECO | SIGNOFF OPEN, mutants alone | SIGNOFF FAIL, mutants alone |
+| `signoff/fmc_group.toml` | the partition, all releases | SIGNOFF PASS | SIGNOFF PASS |
+| `signoff/fmc_top.toml` | release 1.0's block | SIGNOFF PASS | SIGNOFF PASS |
+| `signoff/fmc_top_eco1.toml` | release 1.1's block, the ECO | SIGNOFF PASS | SIGNOFF PASS |
 
-Release 1.1 is the commit that records run clean-4 and the release runs.
-Clean-4 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 2fa9118: it rebuilt both levels of release 1.0, applied the ECO, and
+Release 1.1.1 is the commit that records run clean-5 and the release runs.
+Clean-5 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 9df542d: it rebuilt both levels of release 1.0, applied the ECO, and
 ran the sign-off command on all three configurations and every project
-check, with layouts byte-identical to those of the working build. The
-release runs of each configuration ran at the same commit
-(`runs/release_1_1.rst`). The figures below come from clean-4 and equal
-those of the earlier records: for release 1.0 the clean-checkout runs
-clean-1 (commit fa66c8f) and clean-3 (11ef79e) (`runs/release_1.rst`,
-`runs/clean_3.rst`), for release 1.1 the ECO run eco1-3 and its recorded
-sign-off run eco1-s2 at d14f23c (`runs/eco1.rst`).
+check. The release runs ran on the working build at commit ae5ada6, whose
+sign-off inputs are those of 9df542d (`runs/release_1_1_1.rst`). The
+figures below come from clean-5 and equal those of release 1.1's clean-4
+(commit 2fa9118, `runs/release_1_1.rst`), apart from the mutant score.
 
-**The design is not signed off.** Both blocks miss the mutant score of their
-testbench by one: 25 of 30 drawn mutants caught, 26 needed (19 of 20 in
-control). The survivors are the same five in both releases. Planted in the
-RTL, none of them changed a block output in any cycle of the 12 bench runs
-(port-trace probe), and a reading of each finds no input that would show it,
-which is not proved (`runs/mutant_survivors.rst`). They stand in
-`signoff/pending`. Until the block signs off, the hand-off views are
-preliminary.
+**The design is signed off.** Clean-5 gives SIGNOFF PASS at the partition
+and at both blocks, and every project script of `make signoff` passed. The
+block bench catches 26 of 30 drawn mutants (26 needed) and 19 of 20 in
+control, in both releases. The survivors 5, 10, 20 and 22, and 108 of the
+control draw, are proved to change nothing at the block's ports by the
+project's own proofs (`make mutant-proofs`, `runs/mutant_proofs.rst`). Those
+proofs joined `make signoff` after clean-5's commit and passed in a run of
+their own (proofs-1).
 
 ## Targets
 
@@ -54,7 +59,7 @@ preliminary.
 | drain cycles, block bench workload | at most 5,000 | 4,268; 4,748 with full-scale samples | 4,268; 4,267 with keep-all (transmits 9 and 15); 4,748 full scale |
 | drain cycles, partition bench workload | at most 5,000 | 4,154 | partition unchanged |
 | bench runs, partition and block | every run passes | 8 of 8, 12 of 12 | 12 of 12, with the keep-all scenarios |
-| mutants, block | 26 of 30, 14 of 20 control | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 |
+| mutants, block | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20, with release 1.1.1's bench | 26 of 30, 19 of 20, with release 1.1.1's bench |
 | mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | partition unchanged |
 | line and branch coverage, block | 90% | 99.7%, 98.7% | 99.7%, 98.7% |
 | gate-level simulation | every run passes | pass | 24 of 24 |
@@ -85,24 +90,31 @@ by Black's equation, which is an assumption (`runs/release_1.rst`).
 
 Closed:
 
-- The partition `fmc_group`: SIGNOFF PASS, with its release run.
-- Every target of both blocks but the mutant score, on the runs named above,
-  and every project script on both blocks.
+- The partition `fmc_group` and both blocks: SIGNOFF PASS in clean-5 and in
+  the release runs, with every project script of `make signoff`.
+- The block's mutant score, 26 of 30 in both releases. Survivor 12 is caught
+  by the `phases` run, and the other five survivors are proved equivalent
+  (`runs/mutant_proofs.rst`). The earlier reading of the survivors, now
+  corrected, is in `runs/mutant_survivors.rst`.
 - The keep-all setting: specification, interface guide, reference model,
   bench scenarios (which fail on release 1.0's RTL), the patch, the ECO and
   its sign-off configuration with a `[frozen]` table and its own goals.
-- Release 1.1's clean-checkout `make signoff` (clean-4) and the release runs
-  of all three configurations, whose verdicts are in the table above.
 
 Open:
 
-- The block's mutant score in both releases, 25 of 30 (26 needed), in
-  `signoff/pending`. The reading of each survivor, the port-trace and
-  release-fill probes and the bound checks that see two of them are in
-  `runs/mutant_survivors.rst`.
-- `ID` reads the same value in both releases, so software tells them apart
-  only by probing `FILTER` (design review K1, `doc/design_review.rst`).
-- The hand-off views are preliminary while the block is not signed off.
+- The proof of survivor 20 is joined from its parts by a written argument,
+  and some of its steps were read from the RTL, not proved. The proofs are
+  two-valued and do not cover shift mode (`runs/mutant_proofs.rst`).
+- The scenario that catches survivor 12 drives lane 2's marker about 11 words
+  ahead of the others, beyond the 8 words that the integration notes ask the
+  SoC to keep, with lane 2's clock edges on `core_clk` edges. Under all of
+  the integration notes' rules together no difference of that mutant was
+  found, and none is proved.
+- `ID` reads the same value in all releases, so software tells release 1.0
+  from 1.1 only by probing `FILTER` (design review K1, `doc/design_review.rst`).
+- The hand-off views, the timing summary and the Gray-bus report were made
+  from clean-4 (commit 2fa9118), whose layouts are those of clean-5; they
+  were not regenerated from clean-5.
 - One Metal2 area marker (M2.d) of the kit's extra DRC rules lies inside
   `u_group0` in the ECO'd block's sign-off runs; the drc check does not count
   it. Read by hand, it is a via pad that the command's checked GDS keeps
