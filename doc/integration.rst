@@ -17,9 +17,9 @@ Hand-off views
 --------------
 
 The views below are built by ``make handoff`` from the sign-off databases of
-both levels. They were made from the clean-checkout run clean-4 of release
-1.1, whose layouts are those of release 1.1.1's signed-off run clean-5. The
-table of targets and results says what is met.
+both levels. They were made from release 1.1.1's clean-checkout run
+clean-5, which signs off both levels. The table of targets and results says
+what is met.
 
 ================  ==================  ========================================
 View              Levels              Contents

@@ -67,6 +67,13 @@ The partition's and both blocks' synthesized netlists, databases and final
 netlists have the same sha256 as the working build's, which clean-4
 repeated, so release 1.1.1's layouts are release 1.1's.
 
+``make handoff`` then built every view of both levels from clean-5, and its
+check passed 69 of 69 (excerpt of the manifest in
+``runs/handoff_manifest.txt``, naming the three runs with verdict PASS).
+``make timing-summary-eco1`` and ``make gray-doc-eco1`` wrote
+``doc/timing_summary.rst`` and ``doc/gray_buses.rst`` again from clean-5, at
+commit 9df542d on a clean tree. Their figures are those of clean-4.
+
 Release runs
 ------------
 

@@ -92,6 +92,10 @@ Closed:
 
 - The partition `fmc_group` and both blocks: SIGNOFF PASS in clean-5 and in
   the release runs, with every project script of `make signoff`.
+- The hand-off views of both levels and both blocks, made by `make handoff`
+  from clean-5 (its check passes 69 of 69; excerpt in
+  `runs/handoff_manifest.txt`), and the timing summary and Gray-bus report,
+  written again from clean-5 at commit 9df542d.
 - The block's mutant score, 26 of 30 in both releases. Survivor 12 is caught
   by the `phases` run, and the other five survivors are proved equivalent
   (`runs/mutant_proofs.rst`). The earlier reading of the survivors, now
@@ -112,9 +116,6 @@ Open:
   found, and none is proved.
 - `ID` reads the same value in all releases, so software tells release 1.0
   from 1.1 only by probing `FILTER` (design review K1, `doc/design_review.rst`).
-- The hand-off views, the timing summary and the Gray-bus report were made
-  from clean-4 (commit 2fa9118), whose layouts are those of clean-5; they
-  were not regenerated from clean-5.
 - One Metal2 area marker (M2.d) of the kit's extra DRC rules lies inside
   `u_group0` in the ECO'd block's sign-off runs; the drc check does not count
   it. Read by hand, it is a via pad that the command's checked GDS keeps
