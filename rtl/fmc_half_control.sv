@@ -254,7 +254,9 @@ module fmc_half_control
     if (!rst_n) begin
       start <= 1'b0;
       start_half <= 1'b0;
-      sts_free <= 1'b0;
+      // A reset leaves both halves free, and the top reads this status
+      // before the partition's own reset synchronizer has released it
+      sts_free <= 1'b1;
       sts_empty <= 1'b0;
     end else begin
       start <= start_next;

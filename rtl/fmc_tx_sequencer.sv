@@ -58,7 +58,8 @@ module fmc_tx_sequencer (
       strobe <= 1'b0;
       strobe_tx <= '0;
       strobe_avg <= '0;
-      free <= '0;
+      // A reset leaves every half of every group free
+      free <= '1;
     end else begin
       strobe <= fire_strobe;
       strobe_tx <= fire_tx;

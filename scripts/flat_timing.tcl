@@ -74,7 +74,7 @@ set carried_lines {
     {set shift_sync_inputs [get_pins -hierarchical {*u_write_sync.stage1*/D *u_running_sync.stage1*/D *u_read_sync.stage1*/D *u_stop_sync.stage1*/D}]}
     {set_false_path -hold -to $shift_sync_inputs}
     {set shift_lane_storage [get_cells -hierarchical *u_lane_buffer.g_entry*entry_data*]}
-    {set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]}
+    {set_false_path -hold -from $shift_lane_storage -to [get_pins -of_objects [all_registers] -filter {name == D}]}
   }
 }
 
@@ -324,11 +324,12 @@ proc carry_partition_exceptions {mode group_sdc} {
       # Both trees run on scan_clk in this mode, and with scan_en held high
       # every flop stores its chain input, never its D pin. The scan shift
       # simulation of the routed netlist asserts this, which is the reason
-      # for these two hold exceptions. Setup stays timed.
+      # for these two hold exceptions. Both end at D pins, so hold stays
+      # checked into every scan data input. Setup stays timed.
       set shift_sync_inputs [instance_pins [list $group/*u_write_sync.stage1*/D $group/*u_running_sync.stage1*/D $group/*u_read_sync.stage1*/D $group/*u_stop_sync.stage1*/D]]
       set_false_path -hold -to $shift_sync_inputs
       set shift_lane_storage [instance_cells $group/*u_lane_buffer.g_entry*entry_data*]
-      set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]
+      set_false_path -hold -from $shift_lane_storage -to [get_pins -of_objects [all_registers] -filter {name == D}]
     }
   }
 }

@@ -48,8 +48,11 @@ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 # held high each one stores its chain input, never its D pin. The scan shift
 # simulation of the routed netlist fails if any flop is clocked with its
 # scan enable low or has no scan input (tests/scan/scan_shift_tb.sv), which
-# is the assertion behind these two hold exceptions. Setup stays timed.
+# is the assertion behind these two hold exceptions. Both end at D pins, so
+# hold stays checked into every scan data input (SCD), which is the chain
+# link that shift mode times, and into every scan enable and reset pin.
+# Setup stays timed.
 set shift_sync_inputs [get_pins -hierarchical {*u_write_sync.stage1*/D *u_running_sync.stage1*/D *u_read_sync.stage1*/D *u_stop_sync.stage1*/D}]
 set_false_path -hold -to $shift_sync_inputs
 set shift_lane_storage [get_cells -hierarchical *u_lane_buffer.g_entry*entry_data*]
-set_false_path -hold -from $shift_lane_storage -to [all_registers -data_pins]
+set_false_path -hold -from $shift_lane_storage -to [get_pins -of_objects [all_registers] -filter {name == D}]
