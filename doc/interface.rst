@@ -78,7 +78,8 @@ Port                      Dir    Clock       Meaning
 ``ctl_abandon``           in     core_clk    one-cycle abandon pulse
 ``sts_aligned``           out    core_clk    level: firing held at its marker
 ``sts_free``              out    core_clk    level: a half other than the
-                                             accumulating one is free
+                                             accumulating one is free; high
+                                             in reset
 ``sts_open``              out    core_clk    level: a firing is armed, held or
                                              released
 ``sts_abandon``           out    core_clk    pulse: the group abandoned its
@@ -112,6 +113,7 @@ cycles later, and ``reg_rdata`` is valid in that cycle (zero after a write).
 A new request may come in the cycle after the acknowledge. A request that
 arrives while one is outstanding is ignored. Addresses count registers, not
 bytes. Unused addresses read zero and ignore writes, and are acknowledged.
+Bits outside a register's fields read 0 and ignore writes.
 
 =======  ==================  ======  ====================================
 Address  Name                Access  Contents
@@ -125,7 +127,8 @@ Address  Name                Access  Contents
                                      gate start, blocks, step and (release
                                      1.1) ``FILTER`` together with the tag;
                                      reset 0
-0x06     ``DESKEW_TIMEOUT``  RW      bits 7:0, cycles; reset 16
+0x06     ``DESKEW_TIMEOUT``  RW      bits 7:0, cycles (0 acts as 1);
+                                     reset 16
 0x07     ``STATUS``          W1C     sticky bits, see below
 0x08     ``TX_COUNT``        RO      transmits started
 0x09     ``DROP_COUNT``      RO      transmits dropped (overrun)
@@ -135,6 +138,9 @@ Address  Name                Access  Contents
                                      (release 1.1; release 1.0 reads 0
                                      here and ignores writes)
 =======  ==================  ======  ====================================
+
+``TX_COUNT``, ``DROP_COUNT``, ``ABANDON_COUNT`` and ``FRAME_COUNT`` are 32-bit
+counts that stop at 0xFFFFFFFF.
 
 The staged registers (``GATE_START``, ``GATE_BLOCKS``, ``LMS_STEP`` and
 ``FILTER``) read back their staged value. A ``SETTINGS_TAG`` write commits
@@ -153,7 +159,8 @@ time for that transmit, which then uses the new settings and carries the new
 tag. A write sampled at the same edge as that strobe, or later, commits after
 the transmit has taken its settings: the transmit uses the old settings and
 the old tag, and the new ones apply from the next first fire. The same rule
-holds for every committed setting.
+holds for every committed setting, and for ``CONTROL.enable`` against any
+strobe.
 
 Settings of an open transmit. A transmit takes its settings, keep mask
 included, at its first fire only. Writes to a staged register, and commits,
@@ -164,6 +171,10 @@ Reset. A core reset clears the staged and the committed ``keep_all``, and
 the filter then works as in release 1.0. A transmit cut by the reset is lost
 as the specification (Resets) describes.
 
+Status clear. Writing 1 to a ``STATUS`` bit clears it. A write clears exactly
+the bits that a read sampled at the same edge would return. An event
+recorded after that edge stays set.
+
 =====  ==================  ==============================================
 Bit    ``STATUS`` field    Set when
 =====  ==================  ==============================================
@@ -173,12 +184,16 @@ Bit    ``STATUS`` field    Set when
                            during a firing
 3      ``lane_reset``      a lane reset ended a firing
 4      ``fire_open``       a fire came while a firing was open
-5      ``early_close``     a transmit closed before its last firing
+5      ``early_close``     a transmit, dropped ones included, closed
+                           before its last firing
 6      ``empty``           a transmit closed with no firing summed
 7      ``fire_close``      a fire strobe came 1 to 16 cycles after the last
                            strobe taken, with ``CONTROL.enable`` set, and
                            was ignored
-11:8   ``overflow``        lane k lost a word outside a firing (bit 8+k)
+11:8   ``overflow``        lane k dropped a word at a full buffer outside
+                           a firing (bit 8+k); words that a lane drops
+                           while a lane or core reset is handled do not
+                           set it
 =====  ==================  ==============================================
 
 Frame port

@@ -155,6 +155,8 @@ A firing is abandoned, and the reader returns to idle, when:
 
 A fire that reaches a group whose lane buffer has not finished its reset
 handshake is abandoned at once with ``sts_abandon`` and ``sts_lane_reset``.
+The top passes this abandon on to every group, so ``STATUS.deskew_timeout``
+stays clear.
 ``ctl_release`` in any state other than held is ignored. A firing that is
 abandoned while held discards its marker word, so the next firing aligns on
 the next marker and never on the previous A-scan.
@@ -242,8 +244,8 @@ halves it is stopped, so an idle compressor draws no clock power.
 Predictor
 ~~~~~~~~~
 
-For each trace the compressor runs a sign-sign LMS predictor of order P
-(``ORDER``, 4) with update delay D (``UPDATE_DELAY``, 4). The state restarts
+For each trace the compressor runs a sign-sign LMS predictor of order P = 2
+(``ORDER``) with update delay D (``UPDATE_DELAY``, 4). The state restarts
 at every trace. With x[n] the 16-bit sums (n = 0 to L-1), x[m] = 0 for m < 0,
 and integer weights w_i (i = 1 to P) of 16 bits with 12 fraction bits:
 
@@ -367,7 +369,8 @@ After a fire, the controller waits until all four ``sts_aligned`` are high,
 then sets its release flop for one cycle, which drives ``ctl_release`` of all
 four groups. If not all groups are aligned within ``DESKEW_TIMEOUT`` cycles
 of the first ``sts_aligned``, it pulses ``ctl_abandon`` and sets
-``STATUS.deskew_timeout``. An ``sts_abandon`` from any group is passed on as
+``STATUS.deskew_timeout``. The last group may align up to ``DESKEW_TIMEOUT``
+cycles after the first. An ``sts_abandon`` from any group is passed on as
 ``ctl_abandon`` to all groups, except within 4 cycles after a fire, because
 that fire has already ended the firing in every group.
 
@@ -482,7 +485,9 @@ is ignored. The partition takes ``ctl_*`` inputs sampled from the third
 takes lane words once the stop handshake has ended. The block takes
 ``fire_strobe`` and ``reg_req`` sampled from the third ``core_clk`` rising edge
 after ``core_rst_n`` rises, and the top's synchronizer releases the groups
-early enough that such a fire reaches them out of reset.
+early enough that such a fire reaches them out of reset. Every status that a
+group gives the top shows the state that the reset leaves from the reset on,
+so ``sts_free`` is high, and such a fire finds every half free.
 
 ===============  ========================================================
 Reset            Minimum length
