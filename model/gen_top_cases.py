@@ -43,6 +43,7 @@ OP_WAIT_SEQUENCE = 0x50
 OP_WAIT_QUIET = 0x51
 OP_SEEN = 0x26
 OP_LANE_LOCK = 0x47
+OP_RESET_FIRE = 0x48
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -164,6 +165,7 @@ class Case:
         self.compressor_free = [0, 0, 0, 0]
         self.transmits = []
         self.last_started = None
+        self.reset_strobe = None
         self.reset_block(epoch=0)
 
     # Block state after a core reset
@@ -307,6 +309,29 @@ class Case:
         self.emit(OP_AFTER_RESET, (address << 40) | (int(strobe) << 32) | (early & 0xFFFFFFFF), 5)
         self.script.append(late & 0xFFFFFFFF)
         self.read(address)
+
+    def reset_fire(self, reset_cycles, strobe_edge, tx, avg, lead=20):
+        """Core reset of reset_cycles, CONTROL.enable written at the third edge after it, a fire at strobe_edge.
+
+        The lanes run on through the reset, and their scans start lead cycles
+        after the strobe.
+        """
+        if not 16 <= reset_cycles < 256 or strobe_edge < 3:
+            raise ScenarioError(f"{self.name}: core reset of {reset_cycles} cycles with a fire at edge {strobe_edge}")
+        self.check_firing_end(self.absolute(self.now), "core_reset")
+        self.now += 2 + reset_cycles
+        self.after_core_reset()
+        self.apply_write(CONTROL, 1)
+        self.now += strobe_edge - 1
+        self.reset_strobe = (reset_cycles, strobe_edge, lead)
+        saved_lead, self.lead = self.lead, lead
+        try:
+            sequence = self.fire(None, tx, avg)
+        finally:
+            self.lead = saved_lead
+            self.reset_strobe = None
+        self.now += max(6 - strobe_edge, 1)
+        return sequence
 
     def frame_count(self):
         self.emit(OP_FRAME_COUNT, 0, 3)
@@ -597,7 +622,13 @@ class Case:
         if measure:
             last_index = settings["start"] + settings["blocks"] * model.BLOCK_SAMPLES - 1
             self.emit(OP_MEASURE, (transmit.sequence << 32) | last_index)
-        self.emit(OP_FIRE, (tx << 4) | avg, 1)
+        if self.reset_strobe is None:
+            self.emit(OP_FIRE, (tx << 4) | avg, 1)
+        else:
+            reset_cycles, strobe_edge, lead = self.reset_strobe
+            self.emit(OP_RESET_FIRE, (CONTROL << 40) | (reset_cycles << 32) | (strobe_edge << 24) | (lead << 16)
+                      | (tx << 4) | avg, 1)
+            self.script.append(1)
 
         if not taken or transmit is None:
             return None
@@ -869,6 +900,24 @@ def stopped_clock_resets(case):
     case.mark()
     sequence = case.fire(100, 0, 0)
     case.wait_sequence(sequence)
+
+
+# Core reset length, strobe edge after the release and transmit of each fire
+RESET_FIRES = ((16, 4, 9), (17, 5, 12), (18, 5, 3), (19, 4, 14))
+
+
+def fires_after_core_reset(case):
+    # Every half is free after a core reset, so a fire at the fourth or fifth edge
+    # after the release must start its transmit with the reset settings
+    for reset_cycles, strobe_edge, tx in RESET_FIRES:
+        case.text(f"core reset of {reset_cycles} cycles, enable at edge 3, transmit {tx} fired at edge {strobe_edge}")
+        case.mark()
+        sequence = case.reset_fire(reset_cycles, strobe_edge, tx, 0)
+        case.read(TX_COUNT)
+        case.read(DROP_COUNT)
+        case.read(STATUS)
+        case.wait_sequence(sequence)
+        case.frame_count()
 
 
 def swept_core_resets(case):
@@ -1210,6 +1259,7 @@ def run_resets():
     case.wait_sequence(sequence)
     final_status(case)
     stopped_clock_resets(case)
+    fires_after_core_reset(case)
     finish_case(case)
     return case
 

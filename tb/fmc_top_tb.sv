@@ -42,6 +42,7 @@ module fmc_top_tb;
   localparam logic [7:0] OP_TEST_CLOCK = 8'h45;
   localparam logic [7:0] OP_LANE_RESET_FIRE = 8'h46;
   localparam logic [7:0] OP_LANE_LOCK = 8'h47;
+  localparam logic [7:0] OP_RESET_FIRE = 8'h48;
   localparam logic [7:0] OP_SEEN = 8'h26;
   localparam logic [7:0] OP_WAIT_SEQUENCE = 8'h50;
   localparam logic [7:0] OP_WAIT_QUIET = 8'h51;
@@ -907,9 +908,10 @@ module fmc_top_tb;
     register_access(1'b0, address, 32'd0, data);
   endtask
 
-  // Resets asserted between clock edges, the core reset at its minimum length and
-  // the lane resets for lane_cycles of their own clocks
-  task automatic assert_resets(input bit core, input logic [3:0] lanes, input bit together, input int lane_cycles);
+  // Resets asserted between clock edges, the core reset for core_cycles and the
+  // lane resets for lane_cycles of their own clocks
+  task automatic assert_resets(input bit core, input logic [3:0] lanes, input bit together, input int lane_cycles,
+                               input int core_cycles);
     real offset;
     real release_at [5];
     bit pending [5];
@@ -938,7 +940,7 @@ module fmc_top_tb;
       release_at[k] = start + real'(lane_cycles) * lane_period_ns[k];
     end
     pending[4] = core;
-    release_at[4] = start + real'(CORE_RESET_CYCLES) * core_period_ns;
+    release_at[4] = start + real'(core_cycles) * core_period_ns;
 
     // Together: hold every reset until the longest minimum, then release all at once
     if (together) begin
@@ -995,6 +997,7 @@ module fmc_top_tb;
   // Hand the scans set up so far to the lane drivers. Lanes in edge_lanes start
   // their scan so that the marker is sampled at their lane_clk edge marker_edge
   // after their reset ends, and the other lanes then start theirs at scan_time.
+  // A scan_time of 0 starts them the run's lead after the request.
   task automatic request_scans(input logic [3:0] edge_lanes, input int marker_edge, input real scan_time);
     real period;
     period = test_clocking ? SCAN_PERIOD_NS : core_period_ns;
@@ -1007,7 +1010,7 @@ module fmc_top_tb;
         request_nomark[k] = setup_nomark[k];
         request_quiet[k] = setup_quiet[k];
         request_stop[k] = setup_stop[k];
-        request_time[k] = (edge_lanes == 4'b0000) ? $realtime + real'(lead_cycles) * period : scan_time;
+        request_time[k] = (scan_time > 0.0) ? scan_time : $realtime + real'(lead_cycles) * period;
         request_edge[k] = edge_lanes[k] ? marker_edge : 0;
         request_pending[k] = 1'b1;
       end
@@ -1049,6 +1052,50 @@ module fmc_top_tb;
     release_cycle = cycle;
     while (cycle < release_cycle + fire_delay) @(negedge core_clk);
     strobe_fire(tx, avg);
+  endtask
+
+  // A core reset of reset_cycles with every lane running, a write sampled at the
+  // third edge after core_rst_n rises and a fire strobe sampled at strobe_edge (3
+  // or later). The lanes start their scans lead cycles after the strobe.
+  task automatic reset_fire(input int reset_cycles, input int strobe_edge, input int lead,
+                            input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] tx, input logic [3:0] avg);
+    int last_edge;
+
+    assert_resets(1'b1, 4'b0000, 1'b0, LANE_RESET_CYCLES, reset_cycles);
+    if (cycle > core_rise_cycle + 2) fail("the third edge after the core reset is already past");
+
+    // Drive each input in the half cycle before the edge that samples it
+    last_edge = (strobe_edge > 3) ? strobe_edge : 3;
+    for (int number = 3; number <= last_edge; number++) begin
+      while (cycle < core_rise_cycle + number - 1) @(negedge core_clk);
+      if (number == 3) begin
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+        ack_expected_cycle = cycle + 2;
+        ack_received = 1'b0;
+        ack_was_write = 1'b1;
+        ack_address = address;
+      end
+      if (number == strobe_edge) begin
+        request_scans(4'b0000, 0, $realtime + real'(lead) * core_period_ns);
+        fire_strobe = 1'b1;
+        fire_tx = tx;
+        fire_avg = avg;
+      end
+      @(negedge core_clk);
+      reg_req = 1'b0;
+      fire_strobe = 1'b0;
+      drive_idle_lines();
+    end
+
+    // Wait for the acknowledge at the fifth edge
+    while (cycle < core_rise_cycle + 6) @(negedge core_clk);
+    if (!ack_received) fail("the write at the third edge after the core reset was not acknowledged");
+    $display("[%0d] core reset of %0d cycles, write to 0x%02h at edge 3, fire of transmit %0d at edge %0d",
+             cycle, reset_cycles, address, tx, strobe_edge);
   endtask
 
   // Switch every domain to scan_clk in test mode, with every clock low at the switch
@@ -1434,16 +1481,16 @@ module fmc_top_tb;
         end
 
         OP_CORE_RESET: begin
-          assert_resets(1'b1, 4'b0000, 1'b0, LANE_RESET_CYCLES);
+          assert_resets(1'b1, 4'b0000, 1'b0, LANE_RESET_CYCLES, CORE_RESET_CYCLES);
         end
 
         OP_LANE_RESET: begin
           assert_resets(1'b0, command[3:0], 1'b0,
-                        (command[31:16] == 16'd0) ? LANE_RESET_CYCLES : int'(command[31:16]));
+                        (command[31:16] == 16'd0) ? LANE_RESET_CYCLES : int'(command[31:16]), CORE_RESET_CYCLES);
         end
 
         OP_ALL_RESET: begin
-          assert_resets(1'b1, 4'b1111, command[0], LANE_RESET_CYCLES);
+          assert_resets(1'b1, 4'b1111, command[0], LANE_RESET_CYCLES, CORE_RESET_CYCLES);
         end
 
         OP_JUNK: begin
@@ -1467,6 +1514,14 @@ module fmc_top_tb;
 
         OP_LANE_RESET_FIRE: begin
           lane_reset_fire(int'(command[49:48]), int'(command[47:40]), int'(command[39:32]), command[7:4], command[3:0]);
+        end
+
+        OP_RESET_FIRE: begin
+          logic [63:0] data;
+          data = script[position];
+          position++;
+          reset_fire(int'(command[39:32]), int'(command[31:24]), int'(command[23:16]), command[47:40], data[31:0],
+                     command[7:4], command[3:0]);
         end
 
         OP_WAIT_SEQUENCE: begin
