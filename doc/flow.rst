@@ -197,7 +197,7 @@ utilization                52% with 2 points either way
 Clock trees and routing
 -----------------------
 
-The partition's back end has four more targets, each with its own stamp.
+The partition's back end has five more targets, each with its own stamp.
 
 =====================  =======================  =======================  ============================================
 Target                 Script                   Result                   Contents
@@ -207,6 +207,9 @@ Target                 Script                   Result                   Content
 ``group-route``        ``route.tcl``            ``5_2_route.odb``        input diodes, band bridges, SRAM input
                                                                          drivers, global route, repair, detailed
                                                                          route, antenna repair
+``group-eco``          ``group_eco.tcl``        ``eco/5_2_route.odb``    repair on the extracted wires in shift
+                                                                         mode, then in functional mode, each
+                                                                         routed again
 ``group-finish``       ``finish.tcl``           ``final.odb``, ``.gds``  fill cells, netlist, DEF, GDS by KLayout
 ``group-views``        ``views.tcl``            ``views/``               LEF and one Liberty view per corner
 =====================  =======================  =======================  ============================================
@@ -221,6 +224,18 @@ again, and only then repairs timing, so the port delays count from the built
 tree. Global routing reduces Metal2 by 0.65, Metal3 by 0.3 (about 0.5 over the
 logic column) and the layers above by 0.15, and detailed routing starts only
 when setup and hold are within 0.1 ns at global route.
+
+The ECO stage extracts the routed partition at sign-off's RC corners and
+reads each mode's own SDC on those wires, in a session per mode. The route
+stage repairs hold in functional mode only, and shift mode times the core
+control inputs against the mean ``scan_clk`` arrival over every port
+register, which the lane tree pulls early, so the shift session repairs
+hold first. The functional session then repairs load, fanout, setup and
+hold with margins, because the routed wires read more load than the global
+route's estimate. Each session that changes a cell routes every signal wire
+again, and a session that finds nothing to repair passes the database on
+unchanged. The stage's summaries are ``5_3_eco_shift.rpt`` and
+``5_3_eco_func.rpt`` in the reports folder.
 
 The views are written one corner to a session from the routed database,
 extracted with the flow's rules at sign-off's RC for that corner (capacitance

@@ -1,6 +1,6 @@
 # Partition fmc_group back-end targets
 
-GROUP_BACK_TARGETS = group-cts group-route group-finish group-views group-picture-routed
+GROUP_BACK_TARGETS = group-cts group-route group-eco group-finish group-views group-picture-routed
 
 ifndef GROUP_STAGE_MAKE
 
@@ -30,10 +30,25 @@ group-route: group-cts
 	$(call group_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/route.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/5_route.log $(FLOW_SCRIPTS)/route.tcl)
 
-group-finish: group-route
-	$(call group_stage,finish,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),route,$(FINAL_DIR)/final.gds,\
+# Repair on the extracted wires
+# Each mode is repaired in a session of its own, shift mode first, and each
+# session routes its changes again. The finish stage reads the database
+# from the ECO's folder.
+GROUP_ECO_DIR = $(GROUP_BUILD)/eco
+GROUP_ECO = ECO_DIR=$(GROUP_ECO_DIR) $(GROUP_OPENROAD)
+group-eco: group-route
+	$(call group_stage,eco,$(STAGE_INPUTS) $(PROJECT_ROOT)/sdc/fmc_group.shift.sdc $(FLOW_SCRIPTS)/group_eco.tcl \
+	  $(FLOW_SCRIPTS)/eco_procs.tcl,HOLD_SLACK_MARGIN RCX_RULES DONT_USE_CELLS,route,$(GROUP_ECO_DIR)/5_2_route.odb,\
+	  rm -f $(GROUP_ECO_DIR)/5_2_route.odb && \
+	  ECO_MODE=shift ECO_SDC=$(PROJECT_ROOT)/sdc/fmc_group.shift.sdc \
+	    $(GROUP_ECO) -log $(LOG_DIR)/5_3_eco_shift.log $(FLOW_SCRIPTS)/group_eco.tcl && \
+	  ECO_MODE=func ECO_SDC=$(SDC_FILE) RESULTS_DIR=$(GROUP_ECO_DIR) \
+	    $(GROUP_ECO) -log $(LOG_DIR)/5_3_eco_func.log $(FLOW_SCRIPTS)/group_eco.tcl)
+
+group-finish: group-eco
+	$(call group_stage,finish,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),eco,$(FINAL_DIR)/final.gds,\
 	  rm -f $(FINAL_DIR)/final.gds && \
-	  $(GROUP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
+	  RESULTS_DIR=$(GROUP_ECO_DIR) $(GROUP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
 
 # Write the views from the routed partition
 # These replace the estimates that group-abstract writes from placement.

@@ -126,7 +126,7 @@ export ECO_DIR = $(TOP_BUILD)/eco
 # times it, for scripts/compare_eco_timing.py.
 ECO_REPORT = $(TOP_OPENROAD) $(FLOW_SCRIPTS)/eco_report.tcl
 top-eco: top-route
-	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
+	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/top_eco.tcl && \
 	  for mode in func shift; do for corner in slow fast; do \
 	    REPORT_CORNER=$$corner REPORT_SDC=$(PROJECT_ROOT)/sdc/fmc_top.$$mode.sdc \
