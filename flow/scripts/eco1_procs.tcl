@@ -9,8 +9,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 
-# Evaluate only the proc definitions of top_eco.tcl
+# Take the procedures of the block's ECO stage
 # The ECO then extracts, reports and repairs as that stage's later rounds do.
+# top_eco.tcl is read for its proc definitions only, since its body runs
+# the stage.
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 set channel [open $::env(FLOW_SCRIPTS)/top_eco.tcl]
 set command ""
 foreach line [split [read $channel] "\n"] {
