@@ -323,8 +323,9 @@ A fire is the first of a transmit when no transmit is open or when
 sequence number (the count of transmits since reset, starting at 0). The
 transmit starts only if all four groups show ``sts_free``. Otherwise it is
 dropped: ``STATUS.overrun`` is set, the drop counter advances and no fire of
-that transmit reaches the groups. A transmit closes after its fire_avg + 1
-firings, or at a first fire with another index (``STATUS.early_close``).
+that transmit reaches the groups. A transmit, dropped ones included, closes
+after its fire_avg + 1 firings, or at a first fire with another index
+(``STATUS.early_close``).
 With every fire the groups get ``ctl_first``, ``ctl_last`` and, for a first
 fire, the settings and keep masks. A transmit that is dropped at a change of
 index leaves the open transmit's half accumulating. That half is closed by the
