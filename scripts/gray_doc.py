@@ -112,7 +112,7 @@ def main():
     parser.add_argument("--top-signoff", help="the block's sign-off folder (default: SIGNOFF/fmc_top)")
     parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
     parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
-    parser.add_argument("--release", default="1.1", help="release of the ECO'd block")
+    parser.add_argument("--release", default="1.2", help="release of the ECO'd block")
     parser.add_argument("--spread-limit", type=float, default=2.0)
     parser.add_argument("--delay-limit", type=float, default=8.0)
     parser.add_argument("--out", default="doc/gray_buses.rst")
@@ -193,7 +193,7 @@ def main():
              if pathlib.Path(file).is_file() and pathlib.Path(file).stat().st_mtime > summary_path.stat().st_mtime]
     run, path, digest, stamp = sources.identified[0]
     if options.eco:
-        release = (f"This is release {options.release} of ``fmc_top``, the ECO'd block: release 1.0's routed block "
+        release = (f"This is release {options.release} of ``fmc_top``, the keep-all block: the base block's routed database "
                    f"with ``{options.eco}`` (sha256 {sources.identified[-1][2][:16]}) applied, signed off by the run "
                    f"in ``{top_signoff}``, with the partition's own run in ``{options.signoff}/fmc_group``. The "
                    f"flat run's reports are in ``{flat}``. ")

@@ -621,7 +621,7 @@ def main():
     parser.add_argument("--top-em", help="the block's EM report (default: EM/fmc_top/em_check.rpt)")
     parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
     parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
-    parser.add_argument("--release", default="1.1", help="release of the ECO'd block")
+    parser.add_argument("--release", default="1.2", help="release of the ECO'd block")
     parser.add_argument("--counts", default="build/reports/handoff/exceptions")
     parser.add_argument("--sdc", default="sdc")
     parser.add_argument("--partition", nargs="+",
@@ -682,9 +682,10 @@ def main():
     if options.eco:
         scope = (f"This summary covers release {options.release} of the block ``fmc_top`` and its partition "
                  f"``fmc_group``, for you to take the two levels as hardened views. Release {options.release}'s "
-                 f"block is the ECO'd one, release 1.0's routed block with ``{options.eco}`` (sha256 "
+                 f"block is the keep-all one, the base block's routed database with ``{options.eco}`` (sha256 "
                  f"{patch_digest[:16]}) applied, signed off by the run in ``{runs['fmc_top']}`` and checked flat "
-                 f"from ``{flat}``. The partition is unchanged and keeps its own run in ``{runs['fmc_group']}``. ")
+                 f"from ``{flat}``. The partition is the base block's and keeps its own run in "
+                 f"``{runs['fmc_group']}``. ")
         rewrite = "``make timing-summary-eco1``"
     else:
         scope = ("This summary covers the partition ``fmc_group`` and the block ``fmc_top`` as they were last "

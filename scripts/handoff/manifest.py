@@ -8,9 +8,9 @@ import sys
 
 LEVELS = ("fmc_group", "fmc_top", "fmc_top_eco1")
 CONTENTS = {
-    "fmc_group": "the partition, unchanged from release 1.0 to release 1.1",
-    "fmc_top": "release 1.0's block",
-    "fmc_top_eco1": "release 1.1's block, release 1.0's routed block with the ECO below",
+    "fmc_group": "the partition of both block configurations",
+    "fmc_top": "the base block, with release 1.0's function",
+    "fmc_top_eco1": "the keep-all block, with release 1.1's function: the base block's routed database with the ECO below",
 }
 
 
@@ -67,7 +67,7 @@ def main():
         lines.append(f"# {level}/ holds {CONTENTS[level]}.")
     lines += [
         "# The files in fmc_top_eco1/ keep the module's name fmc_top, so they replace",
-        "# those of fmc_top/ one for one, and the partition's views serve both releases.",
+        "# those of fmc_top/ one for one, and the partition's views serve both configurations.",
         f"commit {commit}",
     ]
     for level, run in runs.items():
