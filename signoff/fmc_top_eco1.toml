@@ -14,15 +14,14 @@ gds = "build/fmc_top_eco1/final.gds"
 start = "build/fmc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_regfile.keep_all$_DFFE_PN0P_", "u_regfile.staged_keep_all$_DFFE_PN0P_", "_16102_", "_16105_",
-  "_16107_", "_16108_", "_16112_", "_16113_", "_16116_", "_16117_", "_16118_", "_16119_",
-  "_16120_", "_23412_", "_23413_", "_23414_", "_23416_", "_23417_", "_23419_", "_23422_",
-  "_23423_", "_23424_", "_23425_", "_23426_", "_23428_", "_23429_", "_23430_", "_23431_",
-  "_23432_", "_23433_", "_23434_", "_23435_", "_23437_", "_23455_", "_23456_", "_23458_",
-  "_23460_", "_23462_", "_23463_", "_23464_", "_23465_", "_23466_", "_23468_", "_26702_",
-  "_26703_", "_26705_", "place8960"
+  "u_regfile.keep_all$_DFFE_PN0P_", "u_regfile.staged_keep_all$_DFFE_PN0P_", "_16071_", "_16073_",
+  "_16074_", "_16075_", "_16078_", "_16079_", "_16084_", "_16085_", "_16086_", "_23301_",
+  "_23304_", "_23305_", "_23306_", "_23307_", "_23308_", "_23311_", "_23312_", "_23314_",
+  "_23315_", "_23316_", "_23317_", "_23319_", "_23320_", "_23321_", "_23323_", "_23324_",
+  "_23326_", "_23328_", "_23346_", "_23347_", "_23349_", "_23350_", "_23351_", "_23353_",
+  "_23355_", "_23356_", "_23358_", "_26588_", "_26589_", "_26590_", "_26592_"
 ]
-reason = "the two keep-all registers are new sinks of the core_clk tree, and the 44 gates and one buffer of the old next-state logic of the keep mask and of read data bit 0 drive nothing once those registers take their new logic, so the ECO removes them (runs/eco1.rst)"
+reason = "the two keep-all registers are new sinks of the core_clk tree, and the 41 gates of the old next-state logic of the keep mask and of read data bit 0 drive nothing once those registers take their new logic, so the ECO removes them (runs/eco1.rst, runs/release_1_2.rst)"
 
 # The ECO's own targets, derived in runs/eco1.rst
 [[goal]]
