@@ -23,14 +23,14 @@ except = [
 ]
 reason = "the two keep-all registers are new sinks of the core_clk tree, and the 41 gates of the old next-state logic of the keep mask and of read data bit 0 drive nothing once those registers take their new logic, so the ECO removes them (runs/eco1.rst, runs/release_1_2.rst)"
 
-# The ECO's own targets, derived in runs/eco1.rst
+# The ECO's own targets: its counts on release 1.2's base block (runs/release_1_2.rst)
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 68
 
 [[goal]]
 figure = "cells_removed"
-max = 45
+max = 41
 
 [[goal]]
 figure = "cells_moved"
@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 248
+max = 238
