@@ -325,11 +325,15 @@ proc carry_partition_exceptions {mode group_sdc} {
       # every flop stores its chain input, never its D pin. The scan shift
       # simulation of the routed netlist asserts this, which is the reason
       # for these two hold exceptions. Both end at D pins, so hold stays
-      # checked into every scan data input. Setup stays timed.
+      # checked into every scan data input. Setup stays timed. The D pins are
+      # collected first, because a session that sta runs from this file
+      # stopped on the filter inside the exception's own command
+      # ("list element in braces followed by ]"), where a sourced one did not.
       set shift_sync_inputs [instance_pins [list $group/*u_write_sync.stage1*/D $group/*u_running_sync.stage1*/D $group/*u_read_sync.stage1*/D $group/*u_stop_sync.stage1*/D]]
       set_false_path -hold -to $shift_sync_inputs
       set shift_lane_storage [instance_cells $group/*u_lane_buffer.g_entry*entry_data*]
-      set_false_path -hold -from $shift_lane_storage -to [get_pins -of_objects [all_registers] -filter {name == D}]
+      set shift_data_pins [get_pins -of_objects [all_registers] -filter {name == D}]
+      set_false_path -hold -from $shift_lane_storage -to $shift_data_pins
     }
   }
 }
