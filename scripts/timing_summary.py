@@ -519,8 +519,10 @@ def ir_section(sources, runs, reports):
             match = item_pattern.match(item["text"])
             if not match:
                 fail(f"report.json of {level}: unparsed IR item '{item['text']}'")
+            # Both print the drop to 0.01 mV, so two roundings of one value
+            # can differ by a whole step (2.20 against 2.19 for 2.195 mV).
             worst_mv = float(match.group(3))
-            if abs(worst_mv - values["Worstcase IR drop"] * 1000) > 0.01:
+            if abs(worst_mv - values["Worstcase IR drop"] * 1000) > 0.01 + 1e-9:
                 fail(f"{log}: worst drop {values['Worstcase IR drop'] * 1000:.3f} mV, report.json {worst_mv} mV")
             rows.append([level, rail, ns(values["Supply voltage"], 2), ns(worst_mv, 2), ns(float(match.group(1))),
                          match.group(2), ns(values["Average IR drop"] * 1000, 2), literal(match.group(4)),
