@@ -306,7 +306,7 @@ The row is four partitions with three channels of 39.84 um (the 40 um limit
 rounded down to the track pitch) and 40.32 um at each end, and the strip above
 it is 450 um. The partitions stand 40 um above the south edge, and the FIFO
 SRAMs sit on either side of the die centre with 80 um between them, pins facing
-south. With the routed partition the die is 4,481.76 x 2,230.20 um.
+south. With release 1.2's routed partition the die is 4,485.60 x 2,230.20 um.
 
 The clock stage takes the four partitions' ``core_clk`` pins off the clock
 net, lets the tree builder build the top's own tree, and then drives the pins
@@ -384,12 +384,13 @@ fail on each.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds the keep-all setting as a functional ECO on release 1.0's
-routed block. Release 1.0's RTL and scripts are unchanged, so ``make
-top-finish`` still builds its database. The RTL, bench and vector generator
+Release 1.1 adds the keep-all setting as a functional ECO on the routed base
+block, which has release 1.0's function. The base block's RTL and scripts
+carry no part of the keep-all change, so ``make top-finish`` builds its
+database. The RTL, bench and vector generator
 changes are ``eco/eco1.patch``, which ``make eco1-src`` applies to a copy of
 the sources in ``build/eco1/src`` before it builds that copy's vectors.
-``make eco1`` builds release 1.0 and then runs these stages on
+``make eco1`` builds the base block and then runs these stages on
 ``build/fmc_top/final.odb``, each with its own stamp in
 ``build/fmc_top_eco1/stamps``.
 
@@ -420,7 +421,7 @@ result against the resynthesized netlist.
 
 The edit places each new cell at the middle of its drivers and loads, locks
 every other cell while it legalizes, and keeps them locked through antenna
-repair, so no cell of release 1.0 moves. Each new scan flop takes the clock
+repair, so no cell of the base block moves. Each new scan flop takes the clock
 leaf, reset and scan enable of the nearest register whose leaf has room under
 the fanout limit of 8, and follows that register in its chain. Only the nets
 whose pins changed are routed again. The repair rounds use the procedures of

@@ -17,8 +17,8 @@ Hand-off views
 --------------
 
 The views below are built by ``make handoff`` from the sign-off databases of
-both levels. They were made from release 1.1.1's clean-checkout run
-clean-5, which signs off both levels. The table of targets and results says
+both levels. They were made from release 1.2's clean-checkout run
+clean-7, which signs off both levels. The table of targets and results says
 what is met.
 
 ================  ==================  ========================================
@@ -40,8 +40,10 @@ timing summary    fmc_top, fmc_group  slack for each mode and corner, clock
 The fast corner takes the standard cells at 1.32 V and -40 C and the SRAMs at
 1.32 V and -55 C, the nearest view that the PDK provides for them.
 
-The block of release 1.1 has views of its own beside these. The partition's
-views serve both releases (see Release 1.1).
+Release 1.2 has two block configurations: the base block, with release
+1.0's function, and the keep-all block, with release 1.1's. The keep-all
+block has views of its own beside these, and the partition's views serve
+both (see Release 1.1).
 
 Pins
 ----
@@ -83,10 +85,9 @@ the specification (Clocking and timing budgets). The block is constrained with
 0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
 0.05 ns of hold uncertainty.
 
-On the layout of release 1.0 (run clean-1, the same layout as signoff-t5) the
-flat insertion of ``core_clk`` is 4.115 ns at the slow corner and 1.761 ns at
-the fast corner, with 0.668 ns and 0.302 ns of skew
-(``doc/timing_summary.rst``).
+On the base block of release 1.2 (run clean-7) the flat insertion of
+``core_clk`` is 3.831 ns at the slow corner and 1.665 ns at the fast corner,
+with 0.442 ns and 0.268 ns of skew (``doc/timing_summary.rst``).
 
 The core port budgets count from the mean arrival of ``core_clk`` at the
 block's port registers, which the timing summary gives. Clock the registers at
@@ -243,9 +244,9 @@ cycle with ``scan_en`` high.
 ==========================  =========================  ==============
 Chain                       Pins                       Length (flops)
 ==========================  =========================  ==============
-partition k, core tree      ``scan_in[3k]``,           1,315
+partition k, core tree      ``scan_in[3k]``,           1,314
                             ``scan_out[3k]``
-partition k, core tree      ``scan_in[3k+1]``,         1,308
+partition k, core tree      ``scan_in[3k+1]``,         1,309
                             ``scan_out[3k+1]``
 partition k, lane tree      ``scan_in[3k+2]``,         877
                             ``scan_out[3k+2]``
@@ -279,12 +280,12 @@ chain input and never its functional input.
 Release 1.1
 -----------
 
-Release 1.1 adds the keep-all register setting. It was made as an ECO on the
-routed block of release 1.0, so the outline, the pins, the placement of the
-partitions and the clock tree are those of release 1.0, and only logic of the
-top level around the register file and the transmit sequencer changed. The
-partition ``fmc_group`` is unchanged and keeps its views and sign-off run of
-release 1.0.
+Release 1.1 adds the keep-all register setting. The keep-all block is made
+as an ECO on the routed base block, so the outline, the pins, the placement
+of the partitions and the clock tree are the base block's, and only logic of
+the top level around the register file and the transmit sequencer differs.
+The partition ``fmc_group`` is the base block's, with its views and sign-off
+run.
 
 =======  ==========  ======  ==========================================
 Address  Name        Access  Contents
@@ -297,57 +298,58 @@ Address  Name        Access  Contents
 transmit whose first fire finds ``keep_all`` committed keeps all 16 receive
 channels, so a full matrix gives 256 traces instead of 136. With
 ``keep_all`` clear, and after a core reset, the reciprocity filter works as in
-release 1.0. The interface guide (Register port) gives the rule for a commit
+the base block. The interface guide (Register port) gives the rule for a commit
 that arrives close to a first fire.
 
 With ``keep_all`` set, every transmit keeps as many traces as transmit 0
 keeps without it. The drain of one transmit is therefore no longer than in
-release 1.0, and the pulse period and frame link figures above still hold.
+the base block, and the pulse period and frame link figures above still hold.
 The host bridge receives about 1.9 times as much data for a full matrix.
-Release 1.0 reads ``FILTER`` as 0 and ignores writes to it, and both
-releases read the same ``ID``, so software can tell them apart by writing
+The base block reads ``FILTER`` as 0 and ignores writes to it, and both
+configurations read the same ``ID``, so software can tell them apart by writing
 ``keep_all`` and reading it back. Write ``FILTER`` with the value you want
 before the next ``SETTINGS_TAG`` write, because that write commits whatever
 the probe left staged.
 
-``make handoff`` writes the views of release 1.1's block in a folder of their
-own, ``fmc_top_eco1``, beside those of the partition and of release 1.0's
-block. The files keep the module's name ``fmc_top``, so they replace the
-block's views of release 1.0 one for one. The hand-off check requires the
-abstract to be identical to that of release 1.0, so your floorplan and the
+``make handoff`` writes the views of the keep-all block in a folder of their
+own, ``fmc_top_eco1``, beside those of the partition and of the base block.
+The files keep the module's name ``fmc_top``, so they replace the base
+block's views one for one. The hand-off check requires the abstract to be
+identical to the base block's, so your floorplan and the
 SoC routing around the block need no change. The GDS, the netlists, the
 Liberty views, the parasitics and the constraints are new, and you must take
 them together. The manifest names the patch with its sha256, and the sign-off
 run that every view comes from.
 
-The ECO kept the clock tree and added two flops to ``core_clk``. On the layout
-of release 1.1 (run clean-4, sign-off run fmc_top_eco1) the flat clock trees
-are:
+The ECO kept the clock tree and added two flops to ``core_clk``. On the
+keep-all block of release 1.2 (run clean-7, sign-off run fmc_top_eco1) the
+flat clock trees are:
 
 ==================  ======  ======  =============  =========  ==============
-Tree                Corner  Sinks   Insertion      Skew       Release 1.0
+Tree                Corner  Sinks   Insertion      Skew       Base block
 ==================  ======  ======  =============  =========  ==============
-``core_clk``        slow    13,852  4.113 ns       0.667 ns   4.115 ns,
-                                                              0.668 ns
-``core_clk``        fast    13,852  1.760 ns       0.307 ns   1.761 ns,
-                                                              0.302 ns
-``lane_clk<k>``     slow    877     1.207 to       0.436 ns   the same
-                                    1.210 ns
-``lane_clk<k>``     fast    877     0.513 to       0.173 ns   the same
-                                    0.514 ns
+``core_clk``        slow    13,852  3.832 ns       0.443 ns   3.831 ns,
+                                                              0.442 ns
+``core_clk``        fast    13,852  1.665 ns       0.268 ns   1.665 ns,
+                                                              0.268 ns
+``lane_clk<k>``     slow    877     1.220 to       0.435 ns   the same
+                                    1.226 ns
+``lane_clk<k>``     fast    877     0.514 to       0.172 ns   the same
+                                    0.516 ns
 ==================  ======  ======  =============  =========  ==============
 
 The limits are those above (5.1 ns and 0.7 ns for ``core_clk``, 2.7 ns and
 0.5 ns for each lane clock). The mean arrival of ``core_clk`` at the block's
-port registers, from which the core port budgets count, is 3.880 ns at the
-slow corner, 2.404 ns at the typical corner and 1.583 ns at the fast corner,
-against 3.893 ns, 2.412 ns and 1.587 ns in release 1.0. Clock the registers at
-the other end of the fire, register and frame paths at these arrivals when you
-take the views of release 1.1. The timing summary (Clock insertion and skew)
-gives every figure with the run that it comes from.
+port registers, from which the core port budgets count, is 3.637 ns at the
+slow corner, 2.258 ns at the typical corner and 1.492 ns at the fast corner,
+against 3.636 ns, 2.258 ns and 1.492 ns in the base block. Clock the
+registers at the other end of the fire, register and frame paths at these
+arrivals when you take the views of the keep-all block. The timing summary
+(Clock insertion and skew) gives every figure with the run that it comes
+from.
 
 The two new flops are on the top's chain ``scan_in[12]`` to
-``scan_out[12]``, which is 1,663 flops long in release 1.1. The other chains
+``scan_out[12]``, which is 1,663 flops long in the keep-all block. The other chains
 keep the lengths above.
 
 What the SoC must guarantee
@@ -382,11 +384,11 @@ What the SoC must guarantee
 Open items and known limitations
 --------------------------------
 
-* Release 1.1.1 signs off both blocks and the partition: its clean-checkout
-  run clean-5 gives SIGNOFF PASS at all three and every project script
-  passes. It is release 1.1's design with a stronger testbench, which
-  catches 26 of 30 drawn mutants of the block. The layouts, and so these
-  views, are those of release 1.1, for both block configurations.
+* Release 1.2's runs give SIGNOFF PASS at both block configurations and
+  the partition, and every project script passes on their build (run
+  clean-7, in which three steps ran again after mends to the project's
+  scripts, as the README says). Its layouts, and so these views, are new:
+  both levels were laid out again after two mends, which the README lists.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

@@ -63,3 +63,14 @@ release-9,ae5ada6,fmc_top_eco1,sign-off run with the release bars on the working
 clean-5,9df542d,fmc_group,make signoff from a clean checkout (recorded),0.699,0.000,,0.023,0,0,425740,25630,,SIGNOFF PASS; 29 checks pass; layouts byte-identical to clean-4's
 clean-5,9df542d,fmc_top,make signoff from a clean checkout (recorded),0.051,0.000,,0.051,0,0,402780,,,"SIGNOFF PASS; 30 checks pass; mutants 26 of 30, 19 of 20 in control; every project script passes"
 clean-5,9df542d,fmc_top_eco1,make signoff from a clean checkout (recorded),0.086,0.000,,0.051,0,0,403071,23822,,"SIGNOFF PASS; 31 checks pass; mutants 26 of 30, 19 of 20 in control; every ECO check passes; whole run 3 h 41 min"
+bench-25a,582dd0a,fmc_top,"signoff run --only lock,design,bench on a scratch copy with the previous fmc_half_control and fmc_tx_sequencer",,,,,,,,,,"bench 19 of 20: the resets run fails at its first fire after a core reset (TX_COUNT 0 where 1 is expected; STATUS 0x001, DROP_COUNT 1, no frame), as it must"
+bench-25b,582dd0a,fmc_top,"signoff run --only lock,design,bench,coverage,mutants on the working tree, and make bench-eco1",,,,,,,,,,"bench 20 of 20 in both configurations; mutants 26 of 30 and 19 of 20 in control, survivors 5, 10, 20, 22 and 108 as before"
+proofs-2,7e87cf4,fmc_top,make mutant-proofs on the working tree,,,,,,,,,,"52 jobs in 7 min 2 s at 3 solver processes: survivors 5, 10, 20, 22 and 108 proved equivalent on the mended RTL, 12 refuted by a counterexample"
+clean-6,7e87cf4,fmc_group,"make signoff SIGNOFF_ARGS=--record from a clean checkout, stopped",0.777,0.000,,-0.030,0,0,427390,,,"SIGNOFF FAIL; 27 checks pass; shift-mode hold -0.030 ns at the fast corner on five core control inputs, a trace SRAM read data pin at 69.1 fF against 64 fF and a fanout of 9 against 8; stopped during fmc_top's drc, with fmc_top's slack, electrical and clocks passing on the partition's views"
+eco-g1,4f54d10,fmc_group,"group-eco on the mended partition, then the sign-off run on the working build",0.621,0.000,,0.058,0,0,427810,,,"SIGNOFF FAIL only on record (the figures differ from the recorded ones); 29 checks pass; shift hold +0.058 ns and the load and fanout misses cleared; excepted endpoints 449 (1,249 with the exception that ended at every data pin)"
+clean-7,4f54d10,fmc_group,"make signoff SIGNOFF_ARGS=--record from a clean checkout",0.621,0.000,,0.058,0,0,427806,25821,,SIGNOFF PASS; 29 checks pass; every partition script passes; the final netlist equals eco-g1's
+clean-7,4f54d10,fmc_top,"make signoff SIGNOFF_ARGS=--record from a clean checkout",0.180,0.000,,0.096,0,0,401133,23716,,"SIGNOFF PASS; 30 checks pass; mutants 26 of 30, 19 of 20 in control; every script of the base block passes, flat timing on its second run (27927e1) after its shift sessions had stopped on a script error"
+clean-7,44208ed,fmc_top_eco1,"make eco1 and the recorded sign-off run with the ECO checks, run again in clean-7's checkout",0.179,0.000,,0.096,0,0,401474,23744,,"SIGNOFF PASS; 31 checks pass; mutants 26 of 30, 19 of 20 in control; frozen and goals pass; the first make eco1 had stopped at the chain report"
+release-10,4f54d10,fmc_group,sign-off run with the release bars on clean-7's build,0.621,0.000,,0.058,0,0,427806,25821,,SIGNOFF PASS; 30 checks passed
+release-11,63cb2bc,fmc_top,sign-off run with the release bars on clean-7's build,0.180,0.000,,0.096,0,0,401133,23716,,SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control
+release-12,44208ed,fmc_top_eco1,sign-off run with the release bars on clean-7's build,0.179,0.000,,0.096,0,0,401474,23744,,SIGNOFF PASS; 32 checks passed; mutants 26 of 30 and 19 of 20 in control
