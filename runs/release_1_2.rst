@@ -217,6 +217,19 @@ outline, which the floorplan derives from the synthesized area, grew by
 ``u_group0`` in release 1.1's keep-all block is not in release 1.2: every
 extra rule run of both blocks holds no marker.
 
+Hand-off
+--------
+
+``make handoff`` built every view of both levels and both blocks from
+clean-7's build at commit 27927e1 on a clean tree, and its check passed 69
+of 69 (excerpt of the manifest in ``runs/handoff_manifest.txt``, naming the
+three runs with verdict PASS). ``make timing-summary-eco1`` and ``make
+gray-doc-eco1`` wrote ``doc/timing_summary.rst`` and ``doc/gray_buses.rst``
+again from the same build, at commit 59e9049. The timing summary first
+stopped on its own cross-check of the keep-all block's IR drop, whose rail
+log printed 2.20 mV and whose report printed 2.19 mV for one 2.195 mV value;
+the cross-check now allows one 0.01 mV step between the two.
+
 Release runs
 ------------
 
