@@ -66,9 +66,11 @@ top-scan-sim: top-finish
 	GROUP_NETLIST=build/fmc_group/final.v scripts/scan_shift_sim.sh fmc_top build/fmc_top/final.v
 
 # Test command of the README
-ci: mutant-proofs-fault bench bench-eco1 bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top
+ci: mutant-proofs-fault bench bench-eco1 bind-checks bind-checks-faults xcheck group-gate group-gate-faults gray-report gray-report-faults early-group group-check early-top \
+  antenna-check-faults
 include flow/fmc_group_back.mk
 include flow/checks.mk
+include flow/antenna.mk
 include flow/release.mk
 include flow/em.mk
 include flow/handoff.mk
@@ -101,7 +103,9 @@ SIGNOFF_GROUP_STEPS = \
     GRAY_SPEF=build/signoff/fmc_group/parasitics/{corner}_*.spef" \
   "$(MAKE) xcheck" \
   "$(MAKE) mutant-proofs MUTANT_PROOF_JOBS=2" \
-  "$(MAKE) mutant-proofs-fault"
+  "$(MAKE) mutant-proofs-fault" \
+  "$(MAKE) antenna-check-faults" \
+  "$(MAKE) antenna-check ANTENNA_DESIGN=fmc_group"
 SIGNOFF_TOP_STEPS = \
   "$(MAKE) top-finish"
 SIGNOFF_LATE_STEPS = \
@@ -116,7 +120,8 @@ SIGNOFF_LATE_STEPS = \
   "$(MAKE) clock-tree" \
   "$(MAKE) flat-gray" \
   "$(MAKE) em-check" \
-  "$(MAKE) em-check-faults"
+  "$(MAKE) em-check-faults" \
+  "$(MAKE) antenna-check ANTENNA_DESIGN=fmc_top"
 SIGNOFF_ECO1_STEPS = \
   "$(MAKE) eco1" \
   "signoff run signoff/fmc_top_eco1.toml -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fmc_top_eco1" \

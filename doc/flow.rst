@@ -204,12 +204,12 @@ Target                 Script                   Result                   Content
 =====================  =======================  =======================  ============================================
 ``group-cts``          ``cts.tcl``              ``4_cts.odb``            lane tree by hand, core tree, early SRAM
                                                                          clock taps, setup and hold repair
-``group-route``        ``route.tcl``            ``5_2_route.odb``        input diodes, band bridges, SRAM input
-                                                                         drivers, global route, repair, detailed
+``group-route``        ``route.tcl``            ``5_2_route.odb``        band bridges, SRAM input drivers, global
+                                                                         route, repair, antenna diodes, detailed
                                                                          route, antenna repair
 ``group-eco``          ``group_eco.tcl``        ``eco/5_2_route.odb``    repair on the extracted wires in shift
                                                                          mode, then in functional mode, each
-                                                                         routed again
+                                                                         given its diodes and routed again
 ``group-finish``       ``finish.tcl``           ``final.odb``, ``.gds``  fill cells, netlist, DEF, GDS by KLayout
 ``group-views``        ``views.tcl``            ``views/``               LEF and one Liberty view per corner
 =====================  =======================  =======================  ============================================
@@ -236,6 +236,42 @@ route's estimate. Each session that changes a cell routes every signal wire
 again, and a session that finds nothing to repair passes the database on
 unchanged. The stage's summaries are ``5_3_eco_shift.rpt`` and
 ``5_3_eco_func.rpt`` in the reports folder.
+
+Antenna diodes
+--------------
+
+The kit's antenna rule sums, layer by layer, the metal that reaches a gate
+without passing a diffusion, over the gate's area, against a limit of 200. A
+driver or a diode counts only from the metal that joins it to the gate, so a
+wire that climbs to Metal4 before it meets its driver leaves the metal below
+Metal4 on the gate's side unprotected. ``check_antennas``, which antenna
+repair and sign-off use, does not reckon a net so, and an SRAM's or a
+partition's view carries no figures for the metal inside it; an SRAM's own
+input wire takes up to 41% of the limit (``A_ADDR[7]``, by its LEF). ``flow/scripts/diodes.tcl`` therefore puts a ``sg13g2_antennanp``
+beside every gate that such a wire reaches, once repair at global route has
+finished and before antenna repair:
+
+- every load of an input port;
+- every SRAM input that logic drives, outside the SRAM's edge at the pin,
+  past the placement halo;
+- every load of a hardened block's output (an SRAM's read data, and at the
+  top a partition's outputs).
+
+Tied SRAM inputs get none: each has its own tie cell beside the pin, whose
+diffusion joins it on Metal1 and Metal2. A partition's inputs get none at
+the top, since the partition holds a diode beside each load of its input
+ports. Each diode carries the name of the gate that it serves, and the
+procedure adds only what is missing, so the ECO sessions of both levels call
+it again before they route, for the loads that their buffers create. The
+route stages report how far each diode stands from its gate once placed
+(``5_1_diodes.rpt``).
+
+``make antenna-check`` (``flow/antenna.mk``) reads a level's GDS with a
+strict copy of the kit's antenna deck, written at run time, in which a
+diffusion counts only from the metal that joins it, and
+``scripts/antenna_check.py`` fails on any gate that it reports. ``make
+antenna-check-faults`` shows it failing on a gate joined to its diffusion only
+on Metal4, which the kit's own deck passes, and on a run log cut short.
 
 The views are written one corner to a session from the routed database,
 extracted with the flow's rules at sign-off's RC for that corner (capacitance
@@ -295,10 +331,12 @@ Target                 Script                     Contents
 ``top-place``          ``place.tcl``              placed and repaired for setup
 ``top-cts``            ``top_cts.tcl``            the top's tree, H-trees to the
                                                   partitions' clock pins, alignment
-``top-route``          ``top_route.tcl``          diodes, channel wire drivers,
-                                                  global and detailed route
+``top-route``          ``top_route.tcl``          channel wire drivers, global
+                                                  route, repair, antenna diodes,
+                                                  detailed route
 ``top-eco``            ``top_eco.tcl``            repair on the block's own
-                                                  extraction, all wires routed again
+                                                  extraction, diodes, all wires
+                                                  routed again
 ``top-finish``         ``finish.tcl``             fill cells, netlist, DEF, GDS
 =====================  =========================  =====================================
 

@@ -1,7 +1,8 @@
 # Release 1.1 block checks
 
 .PHONY: eco1-checks eco1-flat-timing eco1-clock-tree eco1-flat-gray eco1-scan-sim eco1-xcheck \
-  eco1-xcheck-netlist eco1-release-check eco1-release-check-gates eco1-eco-timing eco1-em-check
+  eco1-xcheck-netlist eco1-release-check eco1-release-check-gates eco1-eco-timing eco1-em-check \
+  eco1-antenna-check
 
 # Inputs and outputs of the ECO'd block
 # Point the first two at build/fmc_top and build/signoff/fmc_top to run the
@@ -15,7 +16,7 @@ ECO1_CHECK_OUT ?= build/eco1/checks
 # Run every check, each even when an earlier one fails
 # The whole sign-off takes the same list as steps of its own.
 ECO1_CHECKS = eco1-xcheck eco1-xcheck-netlist eco1-eco-timing eco1-scan-sim eco1-release-check \
-  eco1-release-check-gates eco1-flat-timing eco1-clock-tree eco1-flat-gray eco1-em-check
+  eco1-release-check-gates eco1-flat-timing eco1-clock-tree eco1-flat-gray eco1-em-check eco1-antenna-check
 ECO1_CHECK_STEPS = $(foreach check,$(ECO1_CHECKS),"$(MAKE) $(check)")
 
 eco1-checks:
@@ -102,3 +103,8 @@ eco1-eco-timing:
 eco1-em-check:
 	$(EM_CHECK) fmc_top --ir $(ECO1_CHECK_SIGNOFF)/ir --odb $(ECO1_CHECK_SIGNOFF)/layout/final.odb \
 	  --report $(ECO1_CHECK_OUT)/em/fmc_top/em_check.rpt
+
+# Strict antenna reading of the block's GDS (flow/antenna.mk)
+eco1-antenna-check:
+	$(MAKE) antenna-check ANTENNA_DESIGN=fmc_top_eco1 ANTENNA_GDS=$(ECO1_CHECK_TOP)/final.gds \
+	  ANTENNA_OUT=$(ECO1_CHECK_OUT)/antenna

@@ -16,7 +16,7 @@ export FINAL_DIR = $(GROUP_BUILD)
 
 # Inputs and settings of each stage
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT MACRO_HALO
 FINISH_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
 VIEW_SETTINGS = SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES RCX_RULES
 
@@ -27,7 +27,7 @@ group-cts: group-place
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/4_cts.log $(FLOW_SCRIPTS)/cts.tcl)
 
 group-route: group-cts
-	$(call group_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/route.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
+	$(call group_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/diodes.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
 	  $(GROUP_OPENROAD) -log $(LOG_DIR)/5_route.log $(FLOW_SCRIPTS)/route.tcl)
 
 # Repair on the extracted wires
@@ -38,7 +38,7 @@ GROUP_ECO_DIR = $(GROUP_BUILD)/eco
 GROUP_ECO = ECO_DIR=$(GROUP_ECO_DIR) $(GROUP_OPENROAD)
 group-eco: group-route
 	$(call group_stage,eco,$(STAGE_INPUTS) $(PROJECT_ROOT)/sdc/fmc_group.shift.sdc $(FLOW_SCRIPTS)/group_eco.tcl \
-	  $(FLOW_SCRIPTS)/eco_procs.tcl,HOLD_SLACK_MARGIN RCX_RULES DONT_USE_CELLS,route,$(GROUP_ECO_DIR)/5_2_route.odb,\
+	  $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/diodes.tcl,HOLD_SLACK_MARGIN RCX_RULES DONT_USE_CELLS MACRO_HALO,route,$(GROUP_ECO_DIR)/5_2_route.odb,\
 	  rm -f $(GROUP_ECO_DIR)/5_2_route.odb && \
 	  ECO_MODE=shift ECO_SDC=$(PROJECT_ROOT)/sdc/fmc_group.shift.sdc \
 	    $(GROUP_ECO) -log $(LOG_DIR)/5_3_eco_shift.log $(FLOW_SCRIPTS)/group_eco.tcl && \

@@ -107,7 +107,7 @@ top-picture: top-place
 # Back end
 export FINAL_DIR = $(TOP_BUILD)
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT MACRO_HALO
 FINISH_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
 
 top-cts: top-place
@@ -115,7 +115,7 @@ top-cts: top-place
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/4_cts.log $(FLOW_SCRIPTS)/top_cts.tcl)
 
 top-route: top-cts
-	$(call top_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_route.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
+	$(call top_stage,route,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_route.tcl $(FLOW_SCRIPTS)/diodes.tcl,$(ROUTE_SETTINGS),cts,$(RESULTS_DIR)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_route.log $(FLOW_SCRIPTS)/top_route.tcl)
 
 # Repair on the extracted wires
@@ -126,7 +126,7 @@ export ECO_DIR = $(TOP_BUILD)/eco
 # times it, for scripts/compare_eco_timing.py.
 ECO_REPORT = $(TOP_OPENROAD) $(FLOW_SCRIPTS)/eco_report.tcl
 top-eco: top-route
-	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,route,$(ECO_DIR)/5_2_route.odb,\
+	$(call top_stage,eco,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/diodes.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES MACRO_HALO,route,$(ECO_DIR)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/top_eco.tcl && \
 	  for mode in func shift; do for corner in slow fast; do \
 	    REPORT_CORNER=$$corner REPORT_SDC=$(PROJECT_ROOT)/sdc/fmc_top.$$mode.sdc \

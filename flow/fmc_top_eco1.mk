@@ -30,12 +30,12 @@ eco1-patch:
 
 # Edit, place and route the patch on the routed block
 eco1-edit: eco1-patch
-	$(call top_stage,eco1_edit,$(ECO1_STAGE_INPUTS) $(FLOW_SCRIPTS)/eco1_edit.tcl $(FLOW_SCRIPTS)/eco1_procs.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/top_eco.tcl $(ECO1_PATCH_TCL),$(ROUTE_SETTINGS),eco1_patch,$(ECO1_EDIT_DIR)/5_2_route.odb,\
+	$(call top_stage,eco1_edit,$(ECO1_STAGE_INPUTS) $(FLOW_SCRIPTS)/eco1_edit.tcl $(FLOW_SCRIPTS)/eco1_procs.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/diodes.tcl $(FLOW_SCRIPTS)/top_eco.tcl $(ECO1_PATCH_TCL),$(ROUTE_SETTINGS),eco1_patch,$(ECO1_EDIT_DIR)/5_2_route.odb,\
 	  ECO1_START=$(ECO1_START) $(TOP_OPENROAD) -log $(LOG_DIR)/eco1_edit.log $(FLOW_SCRIPTS)/eco1_edit.tcl)
 
 # Repair on the extracted wires, then time each mode and corner on its own
 eco1-repair: eco1-edit
-	$(call top_stage,eco1_repair,$(ECO1_STAGE_INPUTS) $(FLOW_SCRIPTS)/eco1_repair.tcl $(FLOW_SCRIPTS)/eco1_procs.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco1_extract.tcl $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,eco1_edit,$(ECO_DIR)/5_2_route.odb,\
+	$(call top_stage,eco1_repair,$(ECO1_STAGE_INPUTS) $(FLOW_SCRIPTS)/eco1_repair.tcl $(FLOW_SCRIPTS)/eco1_procs.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/diodes.tcl $(FLOW_SCRIPTS)/eco1_extract.tcl $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl,HOLD_SLACK_MARGIN RCX_RULES,eco1_edit,$(ECO_DIR)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(LOG_DIR)/eco1_repair.log $(FLOW_SCRIPTS)/eco1_repair.tcl && \
 	  for mode in func shift; do for corner in slow fast; do \
 	    REPORT_CORNER=$$corner REPORT_SDC=$(PROJECT_ROOT)/sdc/fmc_top.$$mode.sdc \

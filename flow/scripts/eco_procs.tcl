@@ -1,5 +1,7 @@
 # Repair sessions on extracted parasitics
 
+source $::env(FLOW_SCRIPTS)/diodes.tcl
+
 # Extract the wires at sign-off's RC corners
 # Sign-off scales the nominal capacitance by 1.12 at the slow corner and by
 # 0.88 at the fast one, through the unit line of its SPEF. The same copies
@@ -69,11 +71,17 @@ proc changed_cells {before} {
 }
 
 # Route every signal net again from the incremental global routes
+# The loads that the session's buffers made get their antenna diodes first.
 # Destroying only the touched nets' wires left a non-orthogonal segment
 # behind (DRT-1010), so every signal wire goes. The database is written
 # straight after routing, because extraction drops the router's patches.
 proc route_again {round} {
   set block [ord::get_db_block]
+  if {[place_diodes]} {
+    detailed_placement
+    check_placement -verbose
+    report_diodes $::env(REPORTS_DIR)/5_3_eco_diodes_$round.rpt
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue

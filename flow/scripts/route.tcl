@@ -7,36 +7,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set diode sg13g2_antennanp
-
-# Put a diode on every input port
-# The abstract carries no antenna figures, so the top cannot see how much
-# of its own wire reaches a gate inside the partition. A diode beside each
-# input pin's first load protects those gates in the flat layout.
-set diode_master [[ord::get_db] findMaster $diode]
-set count 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set net [$bterm getNet]
-  set first ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set first $iterm
-      break
-    }
-  }
-  if {$first eq ""} {
-    continue
-  }
-  set inst [odb::dbInst_create $block $diode_master input_diode_$count]
-  [$inst findITerm A] connect $net
-  set location [[$first getInst] getLocation]
-  $inst setLocation [lindex $location 0] [lindex $location 1]
-  $inst setPlacementStatus PLACED
-  incr count
-}
-puts "Placed $count input diodes"
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 
 # Bridge nets between the pin bands
 # A net from one pin band to the other must leave the SRAM column, since
@@ -229,8 +200,10 @@ repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 drive_sram_inputs
 global_route -start_incremental
+place_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
+report_diodes $::env(REPORTS_DIR)/5_1_diodes.rpt
 
 set_case_analysis 0 $scan_ports
 

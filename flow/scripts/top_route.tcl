@@ -7,37 +7,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set diode sg13g2_antennanp
-
-# Put a diode beside every gate that a partition drives
-# The partition's abstract carries no antenna figures, so the router cannot
-# count the driver's diffusion on the far side of the pin.
-set diode_master [[ord::get_db] findMaster $diode]
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fmc_group"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
-        continue
-      }
-      set cell [odb::dbInst_create $block $diode_master partition_diode_$count]
-      [$cell findITerm A] connect $net
-      set location [[$load getInst] getLocation]
-      $cell setLocation [lindex $location 0] [lindex $location 1]
-      $cell setPlacementStatus PLACED
-      incr count
-    }
-  }
-}
-puts "Placed $count diodes at gates that the partitions drive"
-detailed_placement
-global_connect
+source $::env(FLOW_SCRIPTS)/diodes.tcl
 
 # Drive the ports in the channels strongly
 # A chain port in a channel joins a partition's north-edge pin along the
@@ -171,9 +141,11 @@ repair_design -slew_margin 50 -cap_margin 20 -match_cell_footprint
 detailed_placement -max_displacement {3000 1000}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
-# Legalize the new buffers
+# Legalize the new buffers and the diodes
+place_diodes
 detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
+report_diodes $::env(REPORTS_DIR)/5_1_diodes.rpt
 set_case_analysis 0 $scan_ports
 
 # Repair antennas on the global routes
