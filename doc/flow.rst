@@ -337,6 +337,10 @@ Target                 Script                     Contents
 ``top-eco``            ``top_eco.tcl``            repair on the block's own
                                                   extraction, diodes, all wires
                                                   routed again
+``top-eco-margin``     ``top_eco_margin.tcl``     drivers that miss a load or slew
+                                                  limit at 1.1 times the slow
+                                                  corner's capacitance upsized,
+                                                  routed once more
 ``top-finish``         ``finish.tcl``             fill cells, netlist, DEF, GDS
 =====================  =========================  =====================================
 
@@ -387,9 +391,15 @@ reads the new wires, upsizes the buffers and inverters that still miss their
 load or slew limit by the extracted load, repairs again, and routes every
 signal wire again, until a round finds nothing to do or four rounds have run.
 The database is written to ``build/fmc_top/eco`` straight after each route,
-because extraction drops the router's patches. Four sessions, one for each
-mode and corner, then write the worst endpoints as sign-off times them, and
-``make eco-timing`` compares them with the sign-off run.
+because extraction drops the router's patches. Each route moves other long
+wires by a few percent, so a round can leave new misses on drivers that
+stood just under their limit. The margin stage (``top-eco-margin``) reads
+the ECO's database with the slow corner's capacitance raised by a tenth,
+upsizes every buffer or inverter that then misses its load or slew limit,
+and routes once more into ``build/fmc_top/eco_margin``; a database with
+nothing to upsize passes through unchanged. Four sessions, one for each mode
+and corner, then write the worst endpoints of that database as sign-off
+times them, and ``make eco-timing`` compares them with the sign-off run.
 
 Scan
 ----

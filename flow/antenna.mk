@@ -22,7 +22,7 @@ ANTENNA_OUT ?= build/antenna/$(ANTENNA_DESIGN)
 ANTENNA_THREADS ?= 4
 ANTENNA_SECONDS ?= 14400
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DECK = build/antenna/strict.drc
+ANTENNA_DECK = $(ANTENNA_OUT)/strict.drc
 ANTENNA_PYTHON = $(or $(PYTHON_EXE),python3)
 
 # The strict deck, from the kit's at run time
@@ -31,7 +31,8 @@ ANTENNA_PYTHON = $(or $(PYTHON_EXE),python3)
 # layer adds nothing once a diffusion of over 0.16 um2 joins the gate
 # through the metals up to it. The deck's rule values are read from the
 # kit's folder. The edits are counted, so a change in the kit's deck that
-# leaves one unmade stops the run.
+# leaves one unmade stops the run. Each run writes its own copy, since the
+# levels' readings run side by side in make signoff.
 antenna-deck:
 	@mkdir -p $(dir $(ANTENNA_DECK))
 	@test -f $(ANTENNA_KIT_DECKS)/antenna.drc || { echo "antenna: no kit deck in $(ANTENNA_KIT_DECKS)"; exit 1; }
@@ -53,9 +54,10 @@ antenna-check: antenna-deck
 
 # Expect the reading to fail on bad inputs, for the named reason
 # - a gate joined to its diffusion only on Metal4 (the kit's deck passes it);
-# - a run log cut short before the deck's last rule.
+# - a run log cut short before the deck's last rule;
+# - a kit deck in which one of the three edits finds nothing to change.
 ANTENNA_FAULTS = build/antenna/faults
-antenna-check-faults: antenna-deck
+antenna-check-faults:
 	@mkdir -p $(ANTENNA_FAULTS)
 	$(ANTENNA_PYTHON) scripts/antenna_fault_gds.py $(ANTENNA_FAULTS)/fault.gds
 	@if $(MAKE) --no-print-directory antenna-check ANTENNA_DESIGN=antenna_fault ANTENNA_GDS=$(ANTENNA_FAULTS)/fault.gds \
@@ -75,5 +77,15 @@ antenna-check-faults: antenna-deck
 	  echo "antenna fault cut_log: caught, the log does not reach the last rule"; \
 	else \
 	  echo "antenna fault cut_log: failed for another reason, see $(ANTENNA_FAULTS)/short_check.log"; exit 1; \
+	fi
+	@mkdir -p $(ANTENNA_FAULTS)/kit
+	@sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $(ANTENNA_KIT_DECKS)/antenna.drc > $(ANTENNA_FAULTS)/kit/antenna.drc
+	@if $(MAKE) --no-print-directory antenna-deck ANTENNA_KIT_DECKS=$(abspath $(ANTENNA_FAULTS)/kit) \
+	  ANTENNA_OUT=$(ANTENNA_FAULTS)/changed_kit > $(ANTENNA_FAULTS)/changed_kit.log 2>&1; then \
+	  echo "antenna fault changed_kit: NOT caught"; exit 1; \
+	elif grep -q "3 deck lines edited, 4 expected" $(ANTENNA_FAULTS)/changed_kit.log; then \
+	  echo "antenna fault changed_kit: caught, an edit of the kit's deck left unmade"; \
+	else \
+	  echo "antenna fault changed_kit: failed for another reason, see $(ANTENNA_FAULTS)/changed_kit.log"; exit 1; \
 	fi
 	@echo "antenna faults: every bad input failed the reading"

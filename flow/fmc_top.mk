@@ -1,6 +1,7 @@
 # Block fmc_top flow targets
 
-TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture top-cts top-route top-eco top-finish top-picture-routed
+TOP_TARGETS = top-synth top-floorplan top-pins top-pdn top-place top-picture top-cts top-route top-eco top-eco-margin \
+  top-finish top-picture-routed
 
 ifndef TOP_STAGE_MAKE
 
@@ -134,10 +135,25 @@ top-eco: top-route
 	    $(ECO_REPORT) -log $(LOG_DIR)/5_4_eco_report_$${mode}_$$corner.log || exit 1; \
 	  done; done)
 
-top-finish: top-eco
-	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),eco,$(FINAL_DIR)/final.gds,\
+# Upsize the drivers that miss a limit with the slow corner's capacitance
+# raised by a tenth, and route once more (flow/scripts/top_eco_margin.tcl).
+# The ECO timing reports are written again from its database.
+ECO_MARGIN_DIR = $(TOP_BUILD)/eco_margin
+top-eco-margin: top-eco
+	$(call top_stage,eco_margin,$(STAGE_INPUTS) $(FLOW_SCRIPTS)/top_eco_margin.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/diodes.tcl $(FLOW_SCRIPTS)/eco_report.tcl,RCX_RULES MACRO_HALO,eco,$(ECO_MARGIN_DIR)/5_2_route.odb,\
+	  rm -f $(ECO_MARGIN_DIR)/5_2_route.odb && \
+	  RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_MARGIN_DIR) \
+	    $(TOP_OPENROAD) -log $(LOG_DIR)/5_5_eco_margin.log $(FLOW_SCRIPTS)/top_eco_margin.tcl && \
+	  for mode in func shift; do for corner in slow fast; do \
+	    RESULTS_DIR=$(ECO_MARGIN_DIR) ECO_DIR=$(ECO_MARGIN_DIR) REPORT_CORNER=$$corner \
+	    REPORT_SDC=$(PROJECT_ROOT)/sdc/fmc_top.$$mode.sdc REPORT_FILE=$(REPORTS_DIR)/eco_timing_$${mode}_$$corner.txt \
+	    $(ECO_REPORT) -log $(LOG_DIR)/5_6_eco_report_$${mode}_$$corner.log || exit 1; \
+	  done; done)
+
+top-finish: top-eco-margin
+	$(call top_stage,finish,$(STAGE_INPUTS) $(GROUP_BUILD_GDS) $(FLOW_SCRIPTS)/finish.tcl,$(FINISH_SETTINGS),eco_margin,$(FINAL_DIR)/final.gds,\
 	  rm -f $(FINAL_DIR)/final.gds && \
-	  RESULTS_DIR=$(ECO_DIR) $(TOP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
+	  RESULTS_DIR=$(ECO_MARGIN_DIR) $(TOP_OPENROAD) -log $(LOG_DIR)/6_finish.log $(FLOW_SCRIPTS)/finish.tcl)
 
 # Draw the routed block
 top-picture-routed: top-finish
