@@ -165,74 +165,20 @@ foreach entry $eco_rewired {
 puts $summary "register inputs rewired: [llength $eco_rewired]"
 
 # Add the new registers as scan flops
-# Each takes the clock leaf, reset and scan enable of the nearest register
-# on its clock whose leaf has room under the fanout limit of 8, and follows
-# that register in its chain, so the chain keeps one clock and gains one
-# flop.
-set chain_links {}
-set leaf_limit 8
+# Each is connected to its data here and placed with the new gates below;
+# its clock, reset and chain follow once it stands where it will stay.
 foreach entry $eco_new_registers {
   lassign $entry name master near d_nets q_nets reset_nets clock_nets
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   lassign [middle $near] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-
-  set neighbour ""
-  set neighbour_distance 0
-  foreach clock_name $clock_nets {
-    set clock_net [find_net $clock_name]
-    set sinks 0
-    foreach iterm [$clock_net getITerms] {
-      incr sinks [$iterm isInputSignal]
-    }
-    if {$sinks >= $leaf_limit} {
-      continue
-    }
-    foreach iterm [$clock_net getITerms] {
-      set other [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
-        continue
-      }
-      if {[scan_load [[$other findITerm Q] getNet]] eq ""} {
-        continue
-      }
-      set other_reset [string map {\\[ [ \\] ]} [[[$other findITerm RESET_B] getNet] getName]]
-      if {[lsearch -exact $reset_nets $other_reset] < 0} {
-        continue
-      }
-      lassign [centre $other] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$neighbour eq "" || $distance < $neighbour_distance} {
-        set neighbour $other
-        set neighbour_distance $distance
-      }
-    }
-  }
-  if {$neighbour eq ""} {
-    error "ECO: no scan register on the clock of $name"
-  }
-  foreach pin {CLK RESET_B SCE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    touch $net
-  }
   set d_net [nearest_net $d_nets $x $y]
   [$inst findITerm D] connect $d_net
   touch $d_net
   set q_net [find_net [lindex $q_nets 0]]
   [$inst findITerm Q] connect $q_net
   touch $q_net
-
-  # Follow the neighbour in its chain
-  set next [scan_load [[$neighbour findITerm Q] getNet]]
-  set chain_net [$next getNet]
-  $next disconnect
-  [$inst findITerm SCD] connect $chain_net
-  $next connect $q_net
-  touch $chain_net
-  lappend chain_links "[$neighbour getName] -> $name -> [[$next getInst] getName]"
-  puts $summary "register added: $name after [$neighbour getName] ([format %.1f [expr {$neighbour_distance / 1000.0}]] um away)"
 }
 
 # Remove the logic that no longer drives anything
@@ -319,6 +265,70 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
     $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
   }
+}
+
+# Give each new register its clock leaf, reset and chain
+# It takes the clock leaf, reset and scan enable of the register nearest to
+# where it now stands on its clock whose leaf has room under the fanout
+# limit of 8, and follows that register in its chain, so the chain keeps one
+# clock and gains one flop. A leaf chosen near the register keeps its clock
+# wire short, so antenna repair puts no diode on the leaf beside the flops.
+set chain_links {}
+set leaf_limit 8
+foreach entry $eco_new_registers {
+  lassign $entry name master near d_nets q_nets reset_nets clock_nets
+  set inst [find_inst $name]
+  lassign [centre $inst] x y
+  set neighbour ""
+  set neighbour_distance 0
+  foreach clock_name $clock_nets {
+    set clock_net [find_net $clock_name]
+    set sinks 0
+    foreach iterm [$clock_net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks >= $leaf_limit} {
+      continue
+    }
+    foreach iterm [$clock_net getITerms] {
+      set other [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdf* [[$other getMaster] getName]]} {
+        continue
+      }
+      if {[scan_load [[$other findITerm Q] getNet]] eq ""} {
+        continue
+      }
+      set other_reset [string map {\\[ [ \\] ]} [[[$other findITerm RESET_B] getNet] getName]]
+      if {[lsearch -exact $reset_nets $other_reset] < 0} {
+        continue
+      }
+      lassign [centre $other] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$neighbour eq "" || $distance < $neighbour_distance} {
+        set neighbour $other
+        set neighbour_distance $distance
+      }
+    }
+  }
+  if {$neighbour eq ""} {
+    error "ECO: no scan register on the clock of $name"
+  }
+  foreach pin {CLK RESET_B SCE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+
+  # Follow the neighbour in its chain
+  set q_net [[$inst findITerm Q] getNet]
+  set next [scan_load [[$neighbour findITerm Q] getNet]]
+  set chain_net [$next getNet]
+  $next disconnect
+  [$inst findITerm SCD] connect $chain_net
+  $next connect $q_net
+  touch $chain_net
+  lappend chain_links "[$neighbour getName] -> $name -> [[$next getInst] getName]"
+  puts $summary "register added: $name after [$neighbour getName] ([format %.1f [expr {$neighbour_distance / 1000.0}]] um away)"
 }
 
 # Legalize the new cells
