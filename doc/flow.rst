@@ -471,9 +471,10 @@ The edit places each new cell at the middle of its drivers and loads, locks
 every other cell while it legalizes, and keeps them locked through antenna
 repair, so no cell of the base block moves. Each new scan flop, once placed
 by its data, takes the clock leaf, reset and scan enable of the register
-nearest to it whose leaf has room under the fanout limit of 8, and follows
-that register in its chain; the short clock wire needs no antenna diode,
-which would count into the leaf's fanout. Only the nets
+nearest to it whose leaf has room under the fanout limit of 8, follows that
+register in its chain, and moves beside it: its clock wire stays as short as
+the leaf's others and needs no antenna diode, which would count into the
+leaf's fanout, and the repair rounds buffer its longer data wires. Only the nets
 whose pins changed are routed again. The repair rounds use the procedures of
 the block's ECO stage, keep every buffer of the start, and extract the wires
 in a session of their own, because extraction in the routing session leaves

@@ -269,10 +269,12 @@ for {set pass 0} {$pass < 8} {incr pass} {
 
 # Give each new register its clock leaf, reset and chain
 # It takes the clock leaf, reset and scan enable of the register nearest to
-# where it now stands on its clock whose leaf has room under the fanout
-# limit of 8, and follows that register in its chain, so the chain keeps one
-# clock and gains one flop. A leaf chosen near the register keeps its clock
-# wire short, so antenna repair puts no diode on the leaf beside the flops.
+# where its data placed it, on its clock, whose leaf has room under the
+# fanout limit of 8, follows that register in its chain, so the chain keeps
+# one clock and gains one flop, and moves beside that register. Its clock
+# wire is then as short as its leaf's others, so antenna repair puts no
+# diode on the leaf, which would count into the leaf's fanout; its data
+# wires grow instead, and the repair rounds buffer them.
 set chain_links {}
 set leaf_limit 8
 foreach entry $eco_new_registers {
@@ -318,6 +320,7 @@ foreach entry $eco_new_registers {
     [$inst findITerm $pin] connect $net
     touch $net
   }
+  $inst setLocation {*}[$neighbour getLocation]
 
   # Follow the neighbour in its chain
   set q_net [[$inst findITerm Q] getNet]
