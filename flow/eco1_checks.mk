@@ -44,7 +44,7 @@ eco1-flat-gray:
 # out the ECO's flops would pass the simulation. The top's chains are
 # checked against ECO1_TOP_CHAINS (chain=flops) as well, and the simulation
 # runs whatever that check finds.
-ECO1_TOP_CHAINS ?= 12=1663 13=1661
+ECO1_TOP_CHAINS ?= 12=1661 13=1663
 ECO1_CHAINS = $(ECO1_CHECK_TOP)/reports/3_scan_chains.rpt
 
 eco1-scan-sim:
