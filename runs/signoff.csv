@@ -1,46 +1,46 @@
 name,figure,value
 fmc_group,bench_drain_cycles,4154
-fmc_group,cell_area_um2,427806
+fmc_group,cell_area_um2,429679
 fmc_group,core_area_um2,1.83013e+06
 fmc_group,die_area_um2,1.86288e+06
 fmc_group,excepted_endpoints,449
 fmc_group,exceptions,17
-fmc_group,hold_slack_ns,0.05815
+fmc_group,hold_slack_ns,0.057941
 fmc_group,max_delays_ns,8
 fmc_group,period_ns,10
-fmc_group,power_mw,16.4909
-fmc_group,setup_slack_ns,0.620807
+fmc_group,power_mw,16.486
+fmc_group,setup_slack_ns,0.712375
 fmc_group,synth_cells,20181
 fmc_group,timed_endpoints,16467
-fmc_group,wire_length_um,1.24397e+06
+fmc_group,wire_length_um,1.24494e+06
 fmc_top,bench_drain_cycles,4268
 fmc_top,bench_full_scale_drain_cycles,4748
-fmc_top,cell_area_um2,401133
+fmc_top,cell_area_um2,405116
 fmc_top,core_area_um2,9.9147e+06
 fmc_top,die_area_um2,1.00038e+07
-fmc_top,excepted_endpoints,24
+fmc_top,excepted_endpoints,44
 fmc_top,exceptions,11
-fmc_top,hold_slack_ns,0.096057
+fmc_top,hold_slack_ns,0.038939
 fmc_top,max_delays_ns,8
 fmc_top,period_ns,10
-fmc_top,power_mw,91.4834
-fmc_top,setup_slack_ns,0.179954
+fmc_top,power_mw,91.5247
+fmc_top,setup_slack_ns,0.052537
 fmc_top,synth_cells,17156
-fmc_top,timed_endpoints,15548
-fmc_top,wire_length_um,1.99031e+06
+fmc_top,timed_endpoints,15558
+fmc_top,wire_length_um,1.99382e+06
 fmc_top_eco1,bench_drain_cycles,4268
 fmc_top_eco1,bench_drain_cycles_keep_all,4267
 fmc_top_eco1,bench_full_scale_drain_cycles,4748
-fmc_top_eco1,cell_area_um2,401474
+fmc_top_eco1,cell_area_um2,405468
 fmc_top_eco1,core_area_um2,9.9147e+06
 fmc_top_eco1,die_area_um2,1.00038e+07
-fmc_top_eco1,excepted_endpoints,24
+fmc_top_eco1,excepted_endpoints,44
 fmc_top_eco1,exceptions,11
-fmc_top_eco1,hold_slack_ns,0.095899
+fmc_top_eco1,hold_slack_ns,0.038891
 fmc_top_eco1,max_delays_ns,8
 fmc_top_eco1,period_ns,10
-fmc_top_eco1,power_mw,91.3791
-fmc_top_eco1,setup_slack_ns,0.1789
+fmc_top_eco1,power_mw,91.4017
+fmc_top_eco1,setup_slack_ns,0.143019
 fmc_top_eco1,synth_cells,17134
-fmc_top_eco1,timed_endpoints,15558
-fmc_top_eco1,wire_length_um,1.99687e+06
+fmc_top_eco1,timed_endpoints,15568
+fmc_top_eco1,wire_length_um,1.99982e+06
