@@ -74,3 +74,12 @@ clean-7,44208ed,fmc_top_eco1,"make eco1 and the recorded sign-off run with the E
 release-10,4f54d10,fmc_group,sign-off run with the release bars on clean-7's build,0.621,0.000,,0.058,0,0,427806,25821,,SIGNOFF PASS; 30 checks passed
 release-11,63cb2bc,fmc_top,sign-off run with the release bars on clean-7's build,0.180,0.000,,0.096,0,0,401133,23716,,SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control
 release-12,44208ed,fmc_top_eco1,sign-off run with the release bars on clean-7's build,0.179,0.000,,0.096,0,0,401474,23744,,SIGNOFF PASS; 32 checks passed; mutants 26 of 30 and 19 of 20 in control
+repro-1,59576b9,fmc_group,"make group-finish from a clean checkout of release 1.2, resumed after routing",,,,,,,,,,"rebuilds release 1.2's partition for the strict antenna reading; nets as in release 1.2 (A_ADDR[9] of g_channel[1]'s SRAM on net8580)"
+antenna-r1,a9c8bd0,fmc_group,strict antenna reading of repro-1's GDS (make antenna-check),,,,,,,,,,"FAIL: 2 gates inside g_channel[1]'s SRAM under A_ADDR[9] and A_ADDR[6], 245.7 summed up to Metal4 against 200"
+antenna-g1,a9c8bd0,fmc_group,strict antenna reading of clean-8's partition GDS before its sign-off run,,,,,,,,,,PASS: 0 gates over the limit
+clean-8,a9c8bd0,fmc_group,"make signoff SIGNOFF_ARGS=--record from a clean checkout",0.712,0.000,,0.058,0,0,429679,26185,,"SIGNOFF PASS; 29 checks pass; every partition script passes, the strict antenna reading with 0 gates over the limit"
+clean-8,1453a53,fmc_top,"make signoff again in clean-8's checkout after the margin stage, the partition's steps left out; scripts after the sign-off run by hand",0.053,0.000,,0.039,0,0,405116,24360,,"SIGNOFF PASS; 30 checks pass; mutants 26 of 30, 19 of 20 in control; every script passes but the strict antenna reading: 2 nets over, 447.1 and 262.3 summed up to Metal4"
+clean-8,f3ed228,fmc_top_eco1,"make eco1, the recorded sign-off run and the keep-all scripts by hand in clean-8's checkout",0.143,0.000,,0.039,0,0,405468,24389,,"SIGNOFF FAIL on goals alone: 69 cells added against 68, 267 nets rerouted against 238; 30 checks pass; scan check failed on its chain expectation at f3ed228 and passed at 5cfdcd4 (chain 13 at 1,663 flops); every other script passes but the strict antenna reading: the same 2 nets as the base block"
+release-13,f3ed228,fmc_group,sign-off run with the release bars on clean-8's build,0.712,0.000,,0.058,0,0,429679,26185,,SIGNOFF PASS; 30 checks passed
+release-14,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,SIGNOFF FAIL on record alone: runs/signoff.csv had been set back to release 1.2's figures during the run
+release-15,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,"SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control; started at f3ed228, the checkout moved to 2e83e14 (records and the report scripts only) while it ran"
