@@ -1,8 +1,8 @@
 Release 1.2.1: antenna diodes at the edges of hardened blocks
 =============================================================
 
-Release 1.2.1 changes no RTL. It puts antenna diodes at every edge of a
-hardened block, adds a strict antenna reading of each level's GDS to
+Release 1.2.1 changes no RTL. It puts antenna diodes at the edges of the
+hardened blocks, adds a strict antenna reading of each level's GDS to
 ``make signoff``, and lays out both levels again; the keep-all ECO is applied
 to the new base block.
 
@@ -96,7 +96,7 @@ Step                                                       UTC          Commit
 ``make signoff`` again, the partition's steps left out:     08:30-09:24  1453a53
 netlist reset check, ``fmc_top`` sign-off run, recorded
 keep-all branch, stopped on a clock leaf over its fanout    08:30-08:52  1453a53, 555b0bb
-keep-all branch by hand: ``make eco1``, recorded sign-off   08:53-        f3ed228
+keep-all branch by hand: ``make eco1``, recorded sign-off   08:53-10:40  f3ed228
 run, then each keep-all script
 ``fmc_top`` scripts by hand after the sign-off run          09:30-10:16  f3ed228
 =========================================================  ===========  ===============
@@ -123,8 +123,9 @@ run, then each keep-all script
   away, and that ECO was stopped after its edit. Commit f3ed228 moves each
   new flop beside that register. The keep-all branch then ran by hand, step
   by step as ``make signoff`` lists it.
-* The kill that stopped the keep-all branch also ended the shell of the
-  second ``make signoff``, whose command line held the keep-all log's name.
+* The kill that stopped the ECO of commit 555b0bb also ended the shell of
+  the second ``make signoff``, whose command line held the keep-all log's
+  name.
   The base block's sign-off run, already started, ran to its end; the base
   block's scripts that follow it ran by hand from 09:30, in the order that
   ``make signoff`` gives.
