@@ -260,7 +260,9 @@ finished and before antenna repair:
 Tied SRAM inputs get none: each has its own tie cell beside the pin, whose
 diffusion joins it on Metal1 and Metal2. A partition's inputs get none at
 the top, since the partition holds a diode beside each load of its input
-ports. Each diode carries the name of the gate that it serves, and the
+ports. That is not enough where the legalizer puts such a diode far from
+its gate: on two nets of both blocks the top's wire meets it only above
+Metal4, and the strict reading fails them (README, Closed and open). Each diode carries the name of the gate that it serves, and the
 procedure adds only what is missing, so the ECO sessions of both levels call
 it again before they route, for the loads that their buffers create. The
 route stages report how far each diode stands from its gate once placed
