@@ -61,16 +61,16 @@ routes again.
 Distances from each diode to its gate once placed, from the route stages'
 ``5_1_diodes.rpt`` and the ECO stages' reports (run clean-8):
 
-========  ============  ======  =========  ======  ==========  ===========
-Level     Kind          Diodes  Median um  Max um  Over 10 um  Gate moved
-========  ============  ======  =========  ======  ==========  ===========
-fmc_group port load        136        9.6    83.6          67            9
-fmc_group SRAM input       232        9.1    23.0          65            0
-fmc_group SRAM output load 128        1.9    12.8           6            0
-fmc_top   port load        257        1.4    12.0           1            0
-fmc_top   SRAM input       220       13.2    42.8         112          108
-fmc_top   block output     664        1.4    15.8           5            0
-========  ============  ======  =========  ======  ==========  ===========
+=========  ==================  ======  =========  ======  ==========  ==========
+Level      Kind                Diodes  Median um  Max um  Over 10 um  Gate moved
+=========  ==================  ======  =========  ======  ==========  ==========
+fmc_group  port load           136     9.6        83.6    67          9
+fmc_group  SRAM input          232     9.1        23.0    65          0
+fmc_group  SRAM output load    128     1.9        12.8    6           0
+fmc_top    port load           257     1.4        12.0    1           0
+fmc_top    SRAM input          220     13.2       42.8    112         108
+fmc_top    block output load   664     1.4        15.8    5           0
+=========  ==================  ======  =========  ======  ==========  ==========
 
 "Gate moved" counts diodes whose gate was later put behind a new buffer,
 which took the diode's gate to a new net: the partition's shift-mode hold
@@ -86,20 +86,21 @@ clone of commit a9c8bd0, with ``build/`` an empty folder on the scratch disk,
 on 2026-12-27, with sign-off command 1.6d. Three things stopped parts of it,
 and the parts after them ran again in the same checkout:
 
-=========================================================  ===========  ===============
-Step                                                       UTC          Commit
-=========================================================  ===========  ===============
-``fmc_group`` synthesis to views                           06:43-07:20  a9c8bd0
-``fmc_group`` sign-off run, recorded, with its scripts      07:20-08:01  a9c8bd0
-``fmc_top`` flow to the ECO, stopped on three load misses   07:20-08:17  a9c8bd0
-``fmc_top`` margin stage and finish                         08:20-08:29  1453a53
-``make signoff`` again, the partition's steps left out:     08:30-09:24  1453a53
+============================================================  ===========  ========
+Step                                                          UTC          Commit
+============================================================  ===========  ========
+``fmc_group`` synthesis to views                              06:43-07:20  a9c8bd0
+``fmc_group`` sign-off run, recorded, with its scripts        07:20-08:01  a9c8bd0
+``fmc_top`` flow to the ECO, stopped on three load misses     07:20-08:17  a9c8bd0
+``fmc_top`` margin stage and finish                           08:20-08:29  1453a53
+``make signoff`` again, the partition's steps left out:       08:30-09:24  1453a53
 netlist reset check, ``fmc_top`` sign-off run, recorded
-keep-all branch, stopped on a clock leaf over its fanout    08:30-08:52  1453a53, 555b0bb
-keep-all branch by hand: ``make eco1``, recorded sign-off   08:53-10:40  f3ed228
+keep-all branch, stopped on a clock leaf over its fanout      08:30-08:52  1453a53,
+limit, and the ECO of commit 555b0bb, stopped after its edit               555b0bb
+keep-all branch by hand: ``make eco1``, recorded sign-off     08:53-10:40  f3ed228
 run, then each keep-all script
-``fmc_top`` scripts by hand after the sign-off run          09:30-10:16  f3ed228
-=========================================================  ===========  ===============
+``fmc_top`` scripts by hand after the sign-off run            09:30-10:16  f3ed228
+============================================================  ===========  ========
 
 * The top's ECO ended its fourth round with three long partition control
   nets at 0.60 to 0.65 pF against 0.60 pF, each driven by a
