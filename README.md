@@ -151,16 +151,16 @@ Open:
   left at the middle of their data they drew antenna diodes onto that leaf
   and took it to 10 loads against the fanout limit of 8. The goals are the
   ECO's counts on release 1.2's layout, and both misses stand in
-  `signoff/pending`, so clean-8's recorded keep-all run, made before those
-  rows, gives SIGNOFF FAIL on goals alone, and its release run was not made.
-  Every other check of the keep-all block passes.
+  `signoff/pending`. Clean-8's recorded keep-all run was made before those
+  rows and gives SIGNOFF FAIL on goals alone; every other check of the
+  command passes on the keep-all block. Its release run was not made.
 - The strict antenna reading fails on both blocks at two nets. The top's
   wire `ctl_seq[15]` into `u_group2` and into `u_group3` reaches a hold delay
   cell that the partition's shift-mode hold repair put behind that port, and
   the legalizer placed that cell's diode 43 um away, so the wire meets it
   above Metal4: 447.1 and 262.3 against 200, summed up to Metal4. A diode
-  beside each partition input pin at the top, outside the partition, would
-  join that wire on the lowest metals; it is not built yet.
+  beside each partition input pin at the top, outside the partition, is the
+  mend in view; it is not built yet.
 - The command's antenna check (`check_antennas`) cannot see a wire that
   meets its driver only on a higher metal, nor the metal inside an SRAM or a
   partition. It stands as a `tool:` row in `signoff/pending`, and the
