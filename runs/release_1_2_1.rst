@@ -225,8 +225,9 @@ clean-8's build at commit f3ed228 on a clean tree, and its check passed 69
 of 69 (excerpt of the manifest in ``runs/handoff_manifest.txt``; it names
 the keep-all run with verdict FAIL). ``make timing-summary-eco1`` and ``make
 gray-doc-eco1`` wrote ``doc/timing_summary.rst`` and ``doc/gray_buses.rst``
-again from the same build, at commit 2e83e14, whose only change is the
-release name that both scripts print.
+again from the same build, at commit 2e83e14, whose scripts differ from
+f3ed228's only in the keep-all scan check's chain and the release name that
+both generators print.
 
 Release runs
 ------------
