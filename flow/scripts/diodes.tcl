@@ -15,17 +15,19 @@
 #   in its view;
 # - every logic-driven input of an SRAM, just outside the SRAM's edge at the
 #   pin, since the SRAM's own wire is not in the router's view;
+# - every logic-driven input of a partition at the top, just outside the
+#   partition's edge at the pin: the partition's own diode beside the load
+#   inside may stand far from its gate and join the net only above the
+#   pin's metal, so the top's wire into the pin would count against that
+#   gate up to the pin's metal;
 # - every load of a hardened block's output, since the block's driver joins
 #   the wire only at the block's pin.
 # Detailed placement then takes each diode to the nearest free site, and
 # the router joins it to the net near the gate, on the lowest metals.
 #
-# Not given a diode:
-# - SRAM inputs tied off: repair_tie_fanout puts a tie cell beside each of
-#   them, whose diffusion joins the pin on Metal1 and Metal2.
-# - the inputs of a partition at the top: the partition puts a diode beside
-#   each load of its input ports inside its own layout, where the top's
-#   cells cannot stand.
+# Not given a diode: inputs of an SRAM or a partition tied off, since
+# repair_tie_fanout puts a tie cell beside each of them, whose diffusion
+# joins the pin on the lowest metals.
 #
 # The procedure adds only what is missing. Each diode carries the name of
 # the gate it serves (property diode_for: the cell, or the SRAM pin), and a
@@ -49,14 +51,14 @@ proc diode_targets {} {
     if {![$master isBlock]} {
       continue
     }
-    set is_sram [string match RM_IHPSG13_* [$master getName]]
+    set kind [expr {[string match RM_IHPSG13_* [$master getName]] ? "sram_input" : "block_input"}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      if {$is_sram && [$iterm isInputSignal] && ![diode_tied $net]} {
-        lappend targets {*}[diode_load_target $iterm sram_input]
+      if {[$iterm isInputSignal] && ![diode_tied $net]} {
+        lappend targets {*}[diode_load_target $iterm $kind]
       }
       if {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
@@ -80,8 +82,8 @@ proc diode_tied {net} {
 
 # The target for one load, as {kind net gate x y} with x and y in database
 # units. A standard cell's diode goes at the cell's origin, and the gate is
-# the cell. An SRAM's goes outside the SRAM's nearest edge, level with the
-# pin, past the placement halo, and the gate is the pin.
+# the cell. A hardened block's goes outside the block's nearest edge, level
+# with the pin, past the placement halo, and the gate is the pin.
 proc diode_load_target {iterm kind} {
   if {![$iterm isInputSignal]} {
     return {}
@@ -95,9 +97,6 @@ proc diode_load_target {iterm kind} {
   if {![$master isBlock]} {
     lassign [$inst getLocation] x y
     return [list [list $kind $net [$inst getName] $x $y]]
-  }
-  if {![string match RM_IHPSG13_* [$master getName]]} {
-    return {}
   }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -140,7 +139,7 @@ proc diode_served {net} {
 proc place_diodes {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set added [dict create port 0 sram_input 0 block_output 0]
+  set added [dict create port 0 sram_input 0 block_input 0 block_output 0]
   set index 0
   foreach target [diode_targets] {
     lassign $target kind net gate x y
