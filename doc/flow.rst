@@ -254,19 +254,22 @@ finished and before antenna repair:
 - every load of an input port;
 - every SRAM input that logic drives, outside the SRAM's edge at the pin,
   past the placement halo;
+- at the top, every partition input that logic drives, outside the
+  partition's edge at the pin, past the placement halo;
 - every load of a hardened block's output (an SRAM's read data, and at the
   top a partition's outputs).
 
-Tied SRAM inputs get none: each has its own tie cell beside the pin, whose
-diffusion joins it on Metal1 and Metal2. A partition's inputs get none at
-the top, since the partition holds a diode beside each load of its input
-ports. That is not enough where the legalizer puts such a diode far from
-its gate: on two nets of both blocks the top's wire meets it only above
-Metal4, and the strict reading fails them (README, Closed and open). Each diode carries the name of the gate that it serves, and the
-procedure adds only what is missing, so the ECO sessions of both levels call
-it again before they route, for the loads that their buffers create. The
-route stages report how far each diode stands from its gate once placed
-(``5_1_diodes.rpt``).
+The partition's own diode beside a load of its input port may stand far
+from its gate, up to 84 um once legalized, and join the net only above
+Metal4, the partitions' pin metal. The top's wire into the pin would then
+count against that gate up to Metal4, so the top gives each partition input
+a diode of its own on its side of the pin. Tied inputs of an SRAM or a
+partition get none: each has its own tie cell beside the pin, whose
+diffusion joins it on the lowest metals. Each diode carries the name of the
+gate that it serves, and the procedure adds only what is missing, so the ECO
+sessions of both levels call it again before they route, for the loads that
+their buffers create. The route stages report how far each diode stands
+from its gate once placed (``5_1_diodes.rpt``).
 
 ``make antenna-check`` (``flow/antenna.mk``) reads a level's GDS with a
 strict copy of the kit's antenna deck, written at run time, in which a

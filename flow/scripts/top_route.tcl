@@ -142,6 +142,11 @@ detailed_placement -max_displacement {3000 1000}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 
 # Legalize the new buffers and the diodes
+# The channel wires are free again once repair has ended, since a
+# partition input at a channel wire's end takes a diode too.
+foreach name $channel_nets {
+  unset_dont_touch [get_nets $name]
+}
 place_diodes
 detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
@@ -149,10 +154,6 @@ report_diodes $::env(REPORTS_DIR)/5_1_diodes.rpt
 set_case_analysis 0 $scan_ports
 
 # Repair antennas on the global routes
-# The channel wires are free again, since a diode may go on them.
-foreach name $channel_nets {
-  unset_dont_touch [get_nets $name]
-}
 repair_antennas $diode -iterations 5
 check_placement -verbose
 global_connect
