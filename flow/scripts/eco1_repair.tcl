@@ -50,6 +50,65 @@ proc unlock {locked} {
   }
 }
 
+# Keep each cell of the start at its place
+# The frozen placement lets a cell of the start take a new size but not a
+# new place, and the legalizer moves a grown cell wherever a neighbour
+# stands in its way. A moved cell goes back to its place, at its new size
+# if that fits between the start's cells there, and else at its old size,
+# kept from repair from then on. The new cells are then legalized around
+# the start's, which stay locked.
+proc start_cell_overlaps {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || ![dict exists $::start_cells [$other getName]]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] \
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc keep_start_places {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      continue
+    }
+    lassign [dict get $::start_cells $name] master location orient
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+      continue
+    }
+    incr moved
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    if {[start_cell_overlaps $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set_dont_touch [get_cells $name]
+      lappend ::kept_from_repair $name
+      puts $::summary "kept at its place and old size: $name ($master)"
+    } else {
+      puts $::summary "put back at its place: $name ([[$inst getMaster] getName])"
+    }
+  }
+  if {$moved} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {3000 1000}
+    unlock $locked
+  }
+  return $moved
+}
+
 # Route again only the nets whose pins changed or moved
 proc route_touched {round pins_before cells_before} {
   set block [ord::get_db_block]
@@ -107,6 +166,8 @@ proc route_touched {round pins_before cells_before} {
 # repair keeps every buffer of the start, since removing one would move
 # the start's placement.
 set summary [open $::env(REPORTS_DIR)/eco1_repair.rpt w]
+set ::start_cells [cell_states]
+set ::kept_from_repair {}
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 set ::last_markers ""
@@ -137,6 +198,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set locked [lock_unchanged $cells_before]
   detailed_placement -max_displacement {3000 1000}
   unlock $locked
+  keep_start_places
   check_placement -verbose
   set count [changed_cells $cells_before]
   puts $summary "round $round: $count cells new, resized or moved"
@@ -151,6 +213,9 @@ for {set round 1} {$round <= 3} {incr round} {
 if {$round > 3} {
   read_wires
   set figures [eco_figures]
+}
+foreach name $::kept_from_repair {
+  unset_dont_touch [get_cells $name]
 }
 write_db $::env(ECO_DIR)/5_2_route.odb
 puts $summary "final: $figures"
