@@ -83,3 +83,4 @@ clean-8,f3ed228,fmc_top_eco1,"make eco1, the recorded sign-off run and the keep-
 release-13,f3ed228,fmc_group,sign-off run with the release bars on clean-8's build,0.712,0.000,,0.058,0,0,429679,26185,,SIGNOFF PASS; 30 checks passed
 release-14,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,SIGNOFF FAIL on record alone: runs/signoff.csv had been set back to release 1.2's figures during the run
 release-15,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,"SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control; started at f3ed228, the checkout moved to 2e83e14 (records and the report scripts only) while it ran"
+tool-retry-1,59576b9,fmc_group,"signoff run --only antenna (signoff 1.6d) on repro-1's build",,,,,,,,,,"PASS, 1 of 1 items: the command's antenna check still passes the GDS that antenna-r1 fails"
