@@ -112,7 +112,7 @@ def main():
     parser.add_argument("--top-signoff", help="the block's sign-off folder (default: SIGNOFF/fmc_top)")
     parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
     parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
-    parser.add_argument("--release", default="1.2.1", help="release of the ECO'd block")
+    parser.add_argument("--release", default="1.2.2", help="release of the ECO'd block")
     parser.add_argument("--spread-limit", type=float, default=2.0)
     parser.add_argument("--delay-limit", type=float, default=8.0)
     parser.add_argument("--out", default="doc/gray_buses.rst")

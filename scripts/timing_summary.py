@@ -623,7 +623,7 @@ def main():
     parser.add_argument("--top-em", help="the block's EM report (default: EM/fmc_top/em_check.rpt)")
     parser.add_argument("--eco", help="patch of an ECO'd block, for a release after 1.0")
     parser.add_argument("--eco-sources", default="build/eco1/src", help="patched copy of the sources")
-    parser.add_argument("--release", default="1.2.1", help="release of the ECO'd block")
+    parser.add_argument("--release", default="1.2.2", help="release of the ECO'd block")
     parser.add_argument("--counts", default="build/reports/handoff/exceptions")
     parser.add_argument("--sdc", default="sdc")
     parser.add_argument("--partition", nargs="+",
