@@ -134,12 +134,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     # Lane trees, each from its block pin
     # The block pin lane_clk<k> drives the partition pin by wire alone, about
     # 40 um, so the figure from the block pin stands for the partition pin.
+    # The antenna diode beside the partition pin is a load on that wire, with
+    # no output, so no cell stands between the two pins; its capacitance is
+    # in the wire's parasitics.
     foreach {lane_clock scope} $lane_trees {
       set port_pin [sta::get_port_pin_error pin [get_ports $lane_clock]]
       set pins [$port_pin connected_pin_iterator]
       while {[$pins has_next]} {
         set pin [$pins next]
-        if {[$pin is_leaf] && ![string match $scope* [get_full_name $pin]]} {
+        if {[$pin is_leaf] && ![string match $scope* [get_full_name $pin]]
+            && [get_property [$pin instance] ref_name] ne "sg13g2_antennanp"} {
           problem "$lane_clock reaches [get_full_name $pin] outside $scope before the partition pin"
         }
       }
