@@ -260,7 +260,7 @@ finished and before antenna repair:
   top a partition's outputs).
 
 The partition's own diode beside a load of its input port may stand far
-from its gate, up to 84 um once legalized, and join the net only above
+from its gate (up to 83.6 um in run clean-9), and join the net only above
 Metal4, the partitions' pin metal. The top's wire into the pin would then
 count against that gate up to Metal4, so the top gives each partition input
 a diode of its own on its side of the pin. Tied inputs of an SRAM or a
@@ -481,6 +481,10 @@ register in its chain, and moves beside it: its clock wire stays as short as
 the leaf's others and needs no antenna diode, which would count into the
 leaf's fanout, and the repair rounds buffer its longer data wires. Only the nets
 whose pins changed are routed again. The repair rounds use the procedures of
-the block's ECO stage, keep every buffer of the start, and extract the wires
+the block's ECO stage and keep every buffer of the start. A cell of the
+start that a round resizes may not move: after legalization it goes back
+to its place, at its new size where that fits between the start's cells
+and else at its old size, kept from repair, and the new cells are
+legalized around it. The rounds extract the wires
 in a session of their own, because extraction in the routing session leaves
 non-orthogonal segments behind that stop the next detailed route (DRT-1010).

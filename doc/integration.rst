@@ -17,9 +17,9 @@ Hand-off views
 --------------
 
 The views below are built by ``make handoff`` from the sign-off databases of
-both levels. They were made from release 1.2.1's clean-checkout run
-clean-8, which signs off the partition and the base block. The table of targets and results says
-what is met.
+both levels. They were made from release 1.2.2's run clean-9, which signs
+off the partition and the base block; the keep-all block's run is open on
+its ECO's own goals. The table of targets and results says what is met.
 
 ================  ==================  ========================================
 View              Levels              Contents
@@ -40,7 +40,7 @@ timing summary    fmc_top, fmc_group  slack for each mode and corner, clock
 The fast corner takes the standard cells at 1.32 V and -40 C and the SRAMs at
 1.32 V and -55 C, the nearest view that the PDK provides for them.
 
-Release 1.2.1 has two block configurations: the base block, with release
+Release 1.2.2 has two block configurations: the base block, with release
 1.0's function, and the keep-all block, with release 1.1's. The keep-all
 block has views of its own beside these, and the partition's views serve
 both (see Release 1.1).
@@ -85,9 +85,9 @@ the specification (Clocking and timing budgets). The block is constrained with
 0.3 ns of setup uncertainty on ``core_clk``, 0.6 ns on the lane clocks and
 0.05 ns of hold uncertainty.
 
-On the base block of release 1.2.1 (run clean-8) the flat insertion of
-``core_clk`` is 3.842 ns at the slow corner and 1.664 ns at the fast corner,
-with 0.461 ns and 0.261 ns of skew (``doc/timing_summary.rst``).
+On the base block of release 1.2.2 (run clean-9) the flat insertion of
+``core_clk`` is 3.868 ns at the slow corner and 1.626 ns at the fast corner,
+with 0.518 ns and 0.212 ns of skew (``doc/timing_summary.rst``).
 
 The core port budgets count from the mean arrival of ``core_clk`` at the
 block's port registers, which the timing summary gives. Clock the registers at
@@ -322,27 +322,27 @@ them together. The manifest names the patch with its sha256, and the sign-off
 run that every view comes from.
 
 The ECO kept the clock tree and added two flops to ``core_clk``. On the
-keep-all block of release 1.2.1 (run clean-8, sign-off run fmc_top_eco1) the
+keep-all block of release 1.2.2 (run clean-9, sign-off run fmc_top_eco1) the
 flat clock trees are:
 
 ==================  ======  ======  =============  =========  ==============
 Tree                Corner  Sinks   Insertion      Skew       Base block
 ==================  ======  ======  =============  =========  ==============
-``core_clk``        slow    13,852  3.842 ns       0.473 ns   3.842 ns,
-                                                              0.461 ns
-``core_clk``        fast    13,852  1.664 ns       0.259 ns   1.664 ns,
-                                                              0.261 ns
-``lane_clk<k>``     slow    877     1.217 to       0.439 ns   the same
-                                    1.222 ns
-``lane_clk<k>``     fast    877     0.516 to       0.178 ns   the same
-                                    0.518 ns
+``core_clk``        slow    13,852  3.864 ns       0.537 ns   3.868 ns,
+                                                              0.518 ns
+``core_clk``        fast    13,852  1.620 ns       0.205 ns   1.626 ns,
+                                                              0.212 ns
+``lane_clk<k>``     slow    877     1.222 to       0.439 ns   the same
+                                    1.227 ns
+``lane_clk<k>``     fast    877     0.518 to       0.178 ns   the same
+                                    0.519 ns
 ==================  ======  ======  =============  =========  ==============
 
 The limits are those above (5.1 ns and 0.7 ns for ``core_clk``, 2.7 ns and
 0.5 ns for each lane clock). The mean arrival of ``core_clk`` at the block's
-port registers, from which the core port budgets count, is 3.641 ns at the
-slow corner, 2.259 ns at the typical corner and 1.492 ns at the fast corner,
-against 3.636 ns, 2.256 ns and 1.490 ns in the base block. Clock the
+port registers, from which the core port budgets count, is 3.668 ns at the
+slow corner, 2.275 ns at the typical corner and 1.500 ns at the fast corner,
+against 3.667 ns, 2.275 ns and 1.501 ns in the base block. Clock the
 registers at the other end of the fire, register and frame paths at these
 arrivals when you take the views of the keep-all block. The timing summary
 (Clock insertion and skew) gives every figure with the run that it comes
@@ -384,19 +384,17 @@ What the SoC must guarantee
 Open items and known limitations
 --------------------------------
 
-* Release 1.2.1's runs give SIGNOFF PASS at the partition and the base
-  block. The keep-all block passes every check of the command but its ECO's
-  own goals (69 cells added against 68, 267 nets rerouted against 238), which
-  stand open in the project's list (run clean-8, in which some steps ran
-  again after mends, as the README says).
+* Release 1.2.2's runs give SIGNOFF PASS at the partition and the base
+  block, and every project check passes on them. The keep-all block passes
+  every check of the command but its ECO's own goals (81 cells added against
+  68, 317 nets rerouted against 238), which stand open in the project's
+  list, so it is not signed off (run clean-9).
 * The project's strict antenna reading of the GDS (the kit's rule with a
   driver or diode counted only from the metal that joins it) passes on the
-  partition and fails on both blocks: two nets from the top into
-  ``u_group2`` and ``u_group3`` (``ctl_seq[15]``) reach a hold delay cell
-  inside the partition whose diode stands 43 um away, at 447.1 and 262.3
-  against 200, summed up to Metal4. The README lists it as open.
-* Release 1.2.1's layouts, and so these views, are new: both levels were laid
-  out again with antenna diodes at every hardened block's edge.
+  partition and on both blocks.
+* Release 1.2.2's block layouts, and so the block views, are new: both
+  blocks were laid out again with an antenna diode beside every partition
+  input at the top. The partition's layout and views are release 1.2.1's.
 * Capture mode of scan is not constrained by any mode, so the masks above
   are needed.
 * The electromigration limits at 125 C are derived from the kit's 105 C

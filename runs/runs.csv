@@ -84,3 +84,11 @@ release-13,f3ed228,fmc_group,sign-off run with the release bars on clean-8's bui
 release-14,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,SIGNOFF FAIL on record alone: runs/signoff.csv had been set back to release 1.2's figures during the run
 release-15,f3ed228,fmc_top,sign-off run with the release bars on clean-8's build,0.053,0.000,,0.039,0,0,405116,24360,,"SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control; started at f3ed228, the checkout moved to 2e83e14 (records and the report scripts only) while it ran"
 tool-retry-1,59576b9,fmc_group,"signoff run --only antenna (signoff 1.6d) on repro-1's build",,,,,,,,,,"PASS, 1 of 1 items: the command's antenna check still passes the GDS that antenna-r1 fails"
+clean-9,e51078a,fmc_group,"make signoff SIGNOFF_ARGS=--record in clean-8's checkout and build (second start): the partition from its route stage to its views",,,,,,,,,,"route, ECO, finish and views ran again since flow/scripts/diodes.tcl changed; the four views came out byte for byte as clean-8's; the top's route stage then stopped on ODB-0373 (a diode refused on a channel wire)"
+antenna-t1,7cee1f1,fmc_top,strict antenna reading of the third start's top GDS (make antenna-check into its own folder),,,,,,,,,,PASS: 0 gates over the limit
+eco1-t1,a8c0fb1,fmc_top_eco1,"make eco1-repair into a scratch copy of clean-9's keep-all build",,,,,,,,,,"the moved cell _27436_ went back to its place at its old size; the round ended with no limit missed"
+clean-9,0fb28bd,fmc_group,"make signoff SIGNOFF_ARGS=--record (fourth start; the flow stages of both levels kept by their stamps)",0.712,0.000,,0.058,0,0,429679,26185,,"SIGNOFF PASS; 29 checks pass; every partition script passes, the strict antenna reading with 0 gates over the limit"
+clean-9,0fb28bd,fmc_top,"make signoff SIGNOFF_ARGS=--record (fourth start)",0.087,0.000,,0.030,0,0,408265,24850,,"SIGNOFF PASS; 30 checks pass; mutants 26 of 30, 19 of 20 in control; every script passes but the clock-tree check, which failed on the antenna diode beside each lane_clk partition pin and passed at b93c561 on the same build; strict antenna reading 0 gates over the limit"
+clean-9,0fb28bd,fmc_top_eco1,"make signoff SIGNOFF_ARGS=--record (fourth start): make eco1 from its repair stage, the recorded sign-off run and the keep-all scripts",0.089,0.000,,0.031,0,0,408821,24898,,"SIGNOFF OPEN on goals alone: 81 cells added against 68, 317 nets rerouted against 238; 30 checks pass, frozen among them; every script passes but the clock-tree check, which passed at b93c561 on the same build; strict antenna reading 0 gates over the limit"
+release-16,0fb28bd,fmc_group,sign-off run with the release bars on clean-9's build,0.712,0.000,,0.058,0,0,429679,26185,,SIGNOFF PASS; 30 checks passed
+release-17,0fb28bd,fmc_top,sign-off run with the release bars on clean-9's build,0.087,0.000,,0.030,0,0,408265,24850,,"SIGNOFF PASS; 31 checks passed; mutants 26 of 30 and 19 of 20 in control"

@@ -8,7 +8,7 @@ trace with a sign-sign LMS predictor and Rice codes, and sends framed 64-bit
 words with a CRC-32 to the host bridge. It is built as one top level
 (`fmc_top`) and one hardened partition (`fmc_group`) placed four times.
 
-![Routed fmc_top, release 1.2.1, keep-all block](runs/fmc_top_eco1_routed.png)
+![Routed fmc_top, release 1.2.2, keep-all block](runs/fmc_top_eco1_routed.png)
 
 ## Releases
 
@@ -25,62 +25,64 @@ release 1.1.1 (commit 4681098) adds a stronger block bench
 shift-mode hold on every scan-chain link, and adds the partition's ECO
 stage.
 
-Release 1.2.1 changes no RTL. It puts antenna diodes at the edges of the
-hardened blocks, reads each level's GDS for antennas strictly, and lays out
-both levels again (`runs/release_1_2_1.rst`):
+Release 1.2.1 (commit 0ad7a32, `runs/release_1_2_1.rst`) put antenna
+diodes at the edges of the hardened blocks and added a strict antenna
+reading of each level's GDS. Its blocks failed that reading at two nets, so
+release 1.2.1 is not signed off.
+
+Release 1.2.2 changes no RTL. It mends those two nets at their cause, and
+lays out both blocks again from global routing on
+(`runs/release_1_2_2.rst`):
 
 - A `sg13g2_antennanp` stands beside every load of an input port, outside
-  the SRAM's edge at every logic-driven SRAM input, and beside every load of
-  an SRAM's or a partition's output, at both levels and in every ECO session
-  (`flow/scripts/diodes.tcl`, `doc/flow.rst`, Antenna diodes).
+  the edge of an SRAM or, at the top, of a partition at every input of it
+  that logic drives, and beside every load of an SRAM's or a partition's
+  output, at both levels and in every ECO session
+  (`flow/scripts/diodes.tcl`, `doc/flow.rst`, Antenna diodes). The diode
+  outside the partition's pin is new: the partition's own diode beside a
+  port load may stand far from its gate and join the net only above the
+  pin's metal, and the top's wire into that pin then counted against the
+  gate (`ctl_seq[15]` into `u_group2` and `u_group3`, 447.1 and 262.3
+  against 200 in release 1.2.1).
 - `make antenna-check` reads each level's GDS, SRAMs and partitions
   included, with a strict copy of the kit's antenna deck, in which a driver
   or a diode counts only from the metal that joins it to the gate. It fails
-  on release 1.2's partition (an SRAM address input at 245.7 against 200,
-  summed up to Metal4) and passes on release 1.2.1's. On the blocks it still
-  fails at two nets, which stay open (below). `make signoff` runs it on all
-  three levels, and `make ci` runs its fault target.
-- The top's flow has a margin stage after its ECO (`top-eco-margin`), which
-  upsizes the drivers that would miss their load or slew limit with a tenth
-  more capacitance, and routes once more.
-- The keep-all ECO puts each new scan flop beside the register whose clock
-  leaf it takes, so that no antenna diode lands on that leaf. Both new flops
-  are now on the top's chain 13 (1,663 flops), not chain 12.
+  on release 1.2's partition and on release 1.2.1's blocks, and passes on
+  all three levels of release 1.2.2. `make signoff` runs it on all three
+  levels, and `make ci` runs its fault target.
+- The keep-all ECO puts a cell of the base block that its repair resizes
+  back at its place, at its old size if the new one does not fit there, so
+  that the frozen placement holds.
 
-| Configuration | What it signs off | clean-8 (recorded) | Release run |
+| Configuration | What it signs off | clean-9 (recorded) | Release run |
 |---|---|---|---|
 | `signoff/fmc_group.toml` | the partition of both block configurations | SIGNOFF PASS | SIGNOFF PASS |
 | `signoff/fmc_top.toml` | the base block, release 1.0's function | SIGNOFF PASS | SIGNOFF PASS |
-| `signoff/fmc_top_eco1.toml` | the keep-all block, release 1.1's function, by the ECO | SIGNOFF FAIL on the ECO's own goals alone | not run |
+| `signoff/fmc_top_eco1.toml` | the keep-all block, release 1.1's function, by the ECO | SIGNOFF OPEN, on the ECO's own goals alone | not run |
 
-Release 1.2.1 is the commit that records run clean-8 and the release runs.
-Clean-8 began as `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit a9c8bd0. It rebuilt both levels, and the partition's sign-off run
-and every partition script passed. The top's ECO then left three load
-misses, so that run was stopped, the margin stage was added (commit
-1453a53) and run in the same checkout, and `make signoff` was started again
-there with the partition's steps left out, since their inputs had not
-changed. That run's keep-all branch showed a clock leaf over its fanout
-limit; it was stopped, the ECO mended (commits 555b0bb and f3ed228), and the
-keep-all branch and the base block's remaining scripts were run by hand, step
-by step as `make signoff` lists them, in the same checkout. The release
-runs ran on clean-8's build, and the figures below come from it.
+Release 1.2.2 is the commit that records run clean-9. Clean-9 is one
+`make signoff SIGNOFF_ARGS=--record` that ran through at commit 0fb28bd,
+in a checkout whose build held release 1.2.1's run clean-8. Its earlier
+starts in the same checkout had rebuilt what the diode change touches: the
+partition from its route stage on (its views came out byte for byte as
+clean-8's), and the top from its route stage on. Those starts stopped on a
+refused diode on a channel wire, mended in commit 7cee1f1, and on the
+keep-all ECO's moved cell, mended in commit a8c0fb1 (`runs/release_1_2_2.rst`).
+The stages whose inputs had not changed were kept by their stamps, and the
+figures below come from clean-9.
 
-**Sign-off.** The partition and the base block give SIGNOFF PASS in
-clean-8's recorded runs and in their release runs, and every project script
-of `make signoff` passes on their build but the strict antenna reading of the
-base block. The keep-all block passes every check of the command but the
-ECO's own goals, and every project script but the strict antenna reading;
-its scan check failed on its chain expectation and passed once that named
-chain 13.
-The block bench catches 26 of 30 drawn mutants (26 needed) and 19 of 20 in
-control in both configurations, and the survivors 5, 10, 20 and 22, and 108
-of the control draw, are proved to change nothing at the block's ports
-(`make mutant-proofs`, `runs/mutant_proofs.rst`).
+**Sign-off.** The partition and the base block are signed off: they give
+SIGNOFF PASS in clean-9's recorded runs and in their release runs, and every
+project script of `make signoff` passes on their build, the clock-tree check
+after its mend (below). The keep-all block is not signed off: it passes
+every check of the command but the ECO's own goals, which stand open, and
+every project script.
 
 ## Targets
 
-Figures from run clean-8 (`runs/release_1_2_1.rst`).
+## Targets
+
+Figures from run clean-9 (`runs/release_1_2_2.rst`).
 
 | Target | Limit | Base block | Keep-all block |
 |---|---|---|---|
@@ -93,20 +95,20 @@ Figures from run clean-8 (`runs/release_1_2_1.rst`).
 | gate-level simulation | every run passes | 24 of 24, partition 16 of 16 | 24 of 24 |
 | equivalence with the synthesized netlist | proved | pass | pass, against the resynthesized patched top |
 | frozen against the base block's database | ports, pins, pin order, outline, placement, clock tree | | kept |
-| the ECO's own goals | at most 68 cells added, 41 removed, 0 moved, 238 nets rerouted | | **69 added**, 41 removed, 0 moved, **267 nets rerouted**: missed, in `signoff/pending` |
+| the ECO's own goals | at most 68 cells added, 41 removed, 0 moved, 238 nets rerouted | | **81 added**, 41 removed, 0 moved, **317 nets rerouted**: missed, in `signoff/pending` |
 | no unknown control output after reset | none | none, RTL and netlists | none, RTL and both netlists |
 | release to first accumulator write | at most 8 cycles, one cycle for all | 7 cycles | 7 cycles |
 | scan chains shift | every chain | 14 of 14 (top 1,661, 1,661) | 14 of 14 (top 1,661, 1,663) |
 | die | 10,050,000 um2 | 10,003,785 um2 (4,485.6 x 2,230.2 um) | the same outline |
-| block setup and hold, func | met | +0.053 ns (slow), +0.078 ns (fast) | +0.143 ns, +0.078 ns |
-| block hold, shift | met | +0.257 ns (slow), +0.039 ns (fast) | +0.257 ns, +0.039 ns |
-| flat setup and hold, both modes | met | +0.053 ns, +0.058 ns | +0.078 ns, +0.058 ns |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 3.842 ns, 0.461 ns (slow) | 3.842 ns, 0.473 ns |
-| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.222 ns, 0.439 ns (slow) | 1.222 ns, 0.439 ns |
+| block setup and hold, func | met | +0.087 ns (slow), +0.071 ns (fast) | +0.089 ns, +0.071 ns |
+| block hold, shift | met | +0.247 ns (slow), +0.030 ns (fast) | +0.248 ns, +0.031 ns |
+| flat setup and hold, both modes | met | +0.079 ns, +0.058 ns | +0.094 ns, +0.058 ns |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 3.868 ns, 0.518 ns (slow) | 3.864 ns, 0.537 ns |
+| lane_clk insertion and skew | 2.7 ns, 0.5 ns | 1.227 ns, 0.439 ns (slow, worst lane) | 1.227 ns, 0.439 ns |
 | static IR drop per rail | 1.5% | VDD 0.116%, VSS 0.130% | VDD 0.115%, VSS 0.129% |
 | slew, load, fanout | within limits | clean | clean |
 | DRC, LVS, antennas (command) | clean | clean | clean |
-| strict antenna reading of the GDS (`make antenna-check`) | no gate over 200 | **2 nets over**, 447.1 and 262.3 summed up to Metal4: missed; partition 0 gates | **the same 2 nets over**: missed |
+| strict antenna reading of the GDS (`make antenna-check`) | no gate over 200 | 0 gates over; partition 0 gates | 0 gates over |
 | DC electromigration, 125 C | within the limit | 0.25 of the limit | 0.25 of the limit |
 | ECO timing against sign-off | within 20 ps | 0.000 ns | 0.000 ns |
 | Gray buses, all 8, flat | spread 2.0 ns, 8.0 ns | 16 of 16 checks pass | 16 of 16 checks pass |
@@ -121,22 +123,28 @@ derated to 125 C by Black's equation, which is an assumption
 
 Closed:
 
-- The partition `fmc_group` and the base block: SIGNOFF PASS in clean-8 and
-  in their release runs, with every project script of `make signoff`.
-- Antennas inside the partition: the diodes of `flow/scripts/diodes.tcl`
-  at both levels and in every ECO session, and the strict antenna reading of
-  each level's GDS, which fails on release 1.2's partition and passes on
-  release 1.2.1's.
+- The partition `fmc_group` and the base block are signed off: SIGNOFF PASS
+  in clean-9 and in their release runs, and every project script of `make
+  signoff` passes on their build. In clean-9 the flat clock-tree check of
+  both blocks failed on the new diode beside each partition's `lane_clk`
+  pin, which it took for a cell between the block pin and the partition
+  pin; the check now passes over an antenna diode (commit b93c561), and
+  run again on clean-9's build it passes on both blocks, and its five bad
+  inputs still fail it.
+- Antennas: the diodes of `flow/scripts/diodes.tcl` at both levels and in
+  every ECO session, and the strict antenna reading of each level's GDS,
+  which fails on release 1.2's partition and release 1.2.1's blocks and
+  passes on all three levels of release 1.2.2 (0 gates over the limit).
 - Release 1.2's two mends: a first fire right after a core reset starts its
   transmit (specification, Resets), and shift-mode hold is timed on every
   scan-chain link.
 - The hand-off views of both levels and both blocks, made by `make handoff`
-  from clean-8 (its check passes 69 of 69; excerpt in
+  from clean-9 (its check passes 69 of 69; excerpt in
   `runs/handoff_manifest.txt`), and the timing summary and Gray-bus report,
-  written again from clean-8.
+  written again from clean-9.
 - The block's mutant score, 26 of 30 in both configurations. Survivor 12 is
   caught by the `phases` run, and the other five survivors are proved
-  equivalent (`runs/mutant_proofs.rst`; the proofs pass in clean-8). The
+  equivalent (`runs/mutant_proofs.rst`; the proofs pass in clean-9). The
   earlier reading of the survivors, now corrected, is in
   `runs/mutant_survivors.rst`.
 - The keep-all setting: specification, interface guide, reference model,
@@ -145,30 +153,33 @@ Closed:
 
 Open:
 
-- The keep-all block misses two of the ECO's own goals: 69 cells added
-  against 68, and 267 nets rerouted against 238. The ECO now moves its two
-  new scan flops beside the register whose clock leaf they take, because
-  left at the middle of their data they drew antenna diodes onto that leaf
-  and took it to 10 loads against the fanout limit of 8. The goals are the
-  ECO's counts on release 1.2's layout, and both misses stand in
-  `signoff/pending`. Clean-8's recorded keep-all run was made before those
-  rows and gives SIGNOFF FAIL on goals alone; every other check of the
-  command passes on the keep-all block. Its release run was not made.
-- The strict antenna reading fails on both blocks at two nets. The top's
-  wire `ctl_seq[15]` into `u_group2` and into `u_group3` reaches a hold delay
-  cell that the partition's shift-mode hold repair put behind that port, and
-  the legalizer placed that cell's diode 43 um away, so the wire meets it
-  above Metal4: 447.1 and 262.3 against 200, summed up to Metal4. A diode
-  beside each partition input pin at the top, outside the partition, is the
-  mend in view; it is not built yet.
+- The keep-all block is not signed off: its run gives SIGNOFF OPEN, since
+  it misses two of the ECO's own goals, with 81 cells added against 68 and
+  317 nets rerouted against 238. Every other check of the command and every
+  project script passes on it. The ECO adds its 58 gates and 2 flops as
+  before; its repair adds 11 buffers for fanout, where the new gates read
+  nets that already drove 8 loads on this layout, and 10 on nets that came
+  within its 25% margin of a slew or load limit, among them three bits of
+  the output stage that the ECO does not change. The goals are the ECO's
+  counts on release 1.2's layout, and both misses stand in
+  `signoff/pending` with their causes. Its release run was not made.
 - The command's antenna check (`check_antennas`) cannot see a wire that
   meets its driver only on a higher metal, nor the metal inside an SRAM or a
-  partition. It stands as a `tool:` row in `signoff/pending`, and the
-  project's strict reading (`make antenna-check`) stands in for it.
-- Clean-8 did not run through in one piece: the top's margin stage and the
-  keep-all ECO's flop placement were added during the run, and the steps
-  after them ran again in the same checkout (`runs/release_1_2_1.rst`). No
-  full run of release 1.2.1's commit from an empty build has been made.
+  partition; tried again with signoff 1.6d, it still passes release 1.2's
+  partition, which the strict reading fails. It stands as a `tool:` row in
+  `signoff/pending`, and the project's strict reading (`make
+  antenna-check`) stands in for it.
+- Clean-9's `make signoff` ran through in one piece but ended in error on
+  the clock-tree check of both blocks, mended after it; those two steps ran
+  again by hand on its build. Its earlier starts in the same checkout built
+  the new layouts, and no run of release 1.2.2 from an empty build has been
+  made.
+- The clock-tree check's rule that no cell stands on a lane clock's wire
+  outside the partition has no bad input of its own among the check's
+  faults.
+- The base block's excepted endpoints rose from 44 in release 1.2.1 to 60
+  with the same constraints (24 in release 1.2); the cause was not looked
+  into.
 - A flat timing session that sta ran straight from the script stopped on a
   `get_pins -filter` inside a `set_false_path`, where the same session
   sourced from another script did not. The cause was not found, and the
