@@ -120,6 +120,11 @@ STRETCH_NET = $$1 ~ /^\*[0-9]+$$/ && $$2 == ENVIRON["NET"] { id = $$1 } \
   { print } \
   END { exit !stretched }
 
+# A buffer in place of the antenna diode on lane_clk0's wire, outside the
+# partition, must fail the lane tree's rule that only wire joins the block
+# pin to the partition pin.
+CLOCK_TOP_OUT = $(or $(FLAT_TOP_OUT),build/signoff/fmc_top)
+
 clock-tree-faults:
 	@mkdir -p $(CLOCK_FAULTS)
 	$(call flat_expect_fail,clock_tree,$(CLOCK_FAULTS),low_limit,CLOCK_LANE_SKEW=0.05,lane_clk[0-9]*: skew [0-9.]* ns above 0.05 ns)
@@ -128,6 +133,12 @@ clock-tree-faults:
 	$(call flat_expect_fail,clock_tree,$(CLOCK_FAULTS),slow_lane_root,FLAT_GROUP_SPEF=$(CLOCK_FAULTS)/slow_lane_root_{corner}.spef,slow: lane_clk[0-9]*: insertion [0-9.]* ns above 2.7 ns)
 	$(call flat_expect_fail,clock_tree,$(CLOCK_FAULTS),missing_corner,FLAT_FAST_LIBS=$(CLOCK_FAULTS)/no_such.lib,fast: missing input: .*no_such.lib)
 	$(call flat_expect_fail,clock_tree,$(CLOCK_FAULTS),missing_spef,FLAT_GROUP_SPEF=$(CLOCK_FAULTS)/no_such_{corner}.spef,missing input: .*no_such_)
+ifneq ($(FLAT_DESIGN),fmc_group)
+	sed 's/^\( *\)sg13g2_antennanp \([a-z_0-9]*\) (\.A(lane_clk0));/\1sg13g2_buf_1 \2 (.A(lane_clk0), .X(fault_lane_tap));/' \
+	  $(CLOCK_TOP_OUT)/layout/final.v > $(CLOCK_FAULTS)/lane_wire_cell.v
+	grep -q fault_lane_tap $(CLOCK_FAULTS)/lane_wire_cell.v
+	$(call flat_expect_fail,clock_tree,$(CLOCK_FAULTS),lane_wire_cell,FLAT_TOP_NETLIST=$(CLOCK_FAULTS)/lane_wire_cell.v,lane_clk0 reaches [a-z_0-9]*/A outside u_group0/ before the partition pin)
+endif
 	@echo "clock-tree faults: every bad input failed the check"
 
 # Gray pointer buses of every partition on the flat layout

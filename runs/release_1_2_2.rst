@@ -116,8 +116,11 @@ base block's recorded sign-off run and scripts
   the block pin to the partition pin for a cell between them. The diode has
   no output and its capacitance is in the wire's parasitics, so commit
   b93c561 lets the check pass over an antenna diode. Both checks then ran
-  by hand on clean-9's build and passed, and ``make clock-tree-faults``
-  still caught its five bad inputs. Every other step passed.
+  by hand on clean-9's build and passed. ``make clock-tree-faults`` still
+  caught its five bad inputs, and a sixth, added with the mend, in which a
+  buffer takes the place of the diode on ``lane_clk0``'s wire: the check
+  fails it, ``lane_clk0 reaches diode_port_12/A outside u_group0/ before
+  the partition pin``. Every other step passed.
 
 Verdicts
 --------
@@ -222,7 +225,6 @@ No ``make signoff`` of release 1.2.2 has run from an empty build: clean-9
 ran in clean-8's checkout, and its layouts came from its earlier starts
 there. Its last start exited in error on the clock-tree check of both
 blocks, which passed by hand once mended; ``make signoff`` was not run again
-after the mend. The clock-tree check's rule against a cell on a lane clock's
-wire outside the partition has no bad input of its own. The keep-all ECO's
+after the mend. The keep-all ECO's
 goals are missed. The cause of the base block's larger count of excepted
 endpoints was not looked into.

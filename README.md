@@ -129,8 +129,9 @@ Closed:
   both blocks failed on the new diode beside each partition's `lane_clk`
   pin, which it took for a cell between the block pin and the partition
   pin; the check now passes over an antenna diode (commit b93c561), and
-  run again on clean-9's build it passes on both blocks, and its five bad
-  inputs still fail it.
+  run again on clean-9's build it passes on both blocks. Its bad inputs
+  still fail it, a new one among them: a buffer in the diode's place on
+  `lane_clk0`'s wire (`make clock-tree-faults`).
 - Antennas: the diodes of `flow/scripts/diodes.tcl` at both levels and in
   every ECO session, and the strict antenna reading of each level's GDS,
   which fails on release 1.2's partition and release 1.2.1's blocks and
@@ -174,9 +175,6 @@ Open:
   again by hand on its build. Its earlier starts in the same checkout built
   the new layouts, and no run of release 1.2.2 from an empty build has been
   made.
-- The clock-tree check's rule that no cell stands on a lane clock's wire
-  outside the partition has no bad input of its own among the check's
-  faults.
 - The base block's excepted endpoints rose from 44 in release 1.2.1 to 60
   with the same constraints (24 in release 1.2); the cause was not looked
   into.
