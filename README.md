@@ -71,12 +71,13 @@ keep-all ECO's moved cell, mended in commit a8c0fb1 (`runs/release_1_2_2.rst`).
 The stages whose inputs had not changed were kept by their stamps, and the
 figures below come from clean-9.
 
-**Sign-off.** The partition and the base block are signed off: they give
-SIGNOFF PASS in clean-9's recorded runs and in their release runs, and every
-project script of `make signoff` passes on their build, the clock-tree check
-after its mend (below). The keep-all block is not signed off: it passes
-every check of the command but the ECO's own goals, which stand open, and
-every project script.
+**Sign-off.** Release 1.2.2 as a whole is not signed off, since the
+keep-all block's run is open. The partition and the base block are signed
+off: they give SIGNOFF PASS in clean-9's recorded runs and in their release
+runs, and every project script of `make signoff` passes on their build, the
+clock-tree check after its mend (below). The keep-all block is not signed
+off: it passes every check of the command but the ECO's own goals, which
+stand open, and every project script.
 
 ## Targets
 
